@@ -1,0 +1,300 @@
+Interface
+=========
+
+This page gives what is seen at the ports of ``irf_top`` and ``irf_carrier``
+and in the configuration registers, to the cycle where it matters. The
+behaviour behind it is in the specification.
+
+All ports are synchronous to the rising edge of ``clk_video`` except
+``rst_n``, which is asserted asynchronously, and ``test_mode``, which is
+static.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_video``
+     - in
+     - 1
+     - Video clock, 86.4 MHz (11.574 ns) in ``func``, 25 MHz in ``shift``.
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, asserted asynchronously, released through a
+       two-stage synchronizer. Minimum low time 3 cycles.
+   * - ``test_mode``
+     - in
+     - 1
+     - Scan test. Bypasses the reset synchronizers and makes every clock
+       gate transparent. Low in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. The SRAMs are disabled while it is high.
+   * - ``scan_in[11:0]``
+     - in
+     - 12
+     - Chain inputs. Bits 3 to 0 feed the top's own four chains, bits
+       5 to 4 ``u_carrier0``, 7 to 6 ``u_carrier1``, 9 to 8 ``u_carrier2``
+       and 11 to 10 ``u_carrier3``.
+   * - ``scan_out[11:0]``
+     - out
+     - 12
+     - Chain outputs, numbered as ``scan_in``. Low in functional mode
+       before scan insertion.
+   * - ``in_valid``
+     - in
+     - 1
+     - Qualifies the whole ``in_data`` word of this beat.
+   * - ``in_data[63:0]``
+     - in
+     - 64
+     - Bits 12j+11 to 12j carry the lane j sample (j = 0 to 3, unsigned
+       log video). Bits 63 to 48 carry the packet channel.
+   * - ``out_valid``
+     - out
+     - 1
+     - High on every bin of every sweep, whether or not its samples were
+       missing.
+   * - ``out_first``
+     - out
+     - 1
+     - High with ``out_valid`` on bin 0 of a sweep.
+   * - ``out_missing[3:0]``
+     - out
+     - 4
+     - Bit c is high when carrier c's bin was missing. Its value field is
+       then zero and it is left out of the sum.
+   * - ``out_data[63:0]``
+     - out
+     - 64
+     - Bits 12c+11 to 12c carry carrier c's filtered value, bits 63 to 48
+       the sum of the values that are present. Zero while ``out_valid``
+       is low.
+   * - ``out_ready``
+     - out
+     - 1
+     - Low during reset and memory initialization. Beats before it rises
+       are ignored.
+   * - ``out_error``
+     - out
+     - 1
+     - One-cycle pulse for each rejected packet (malformed header, unknown
+       packet type, rank out of range).
+
+Packet channel
+--------------
+
+A packet word is ``in_data[63:48]`` on a beat with ``in_valid`` high. Bits
+63 to 61 give the type and bits 60 to 48 the payload. The lane samples of
+the same beat are ordinary samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Type
+     - Name
+     - Payload
+   * - 0
+     - none
+     - No packet on this beat.
+   * - 1
+     - ``HDR_LENGTH``
+     - First header word. Payload bits 12 to 0 give the sweep length N.
+   * - 2
+     - ``HDR_ORDER``
+     - Second header word. Bits 2j+1 to 2j give the carrier fired in
+       slot j.
+   * - 3
+     - ``HDR_OFFSET``
+     - Third to sixth header words, for slots 0, 1, 2 and 3 in that order.
+       Bits 6 to 0 give the slot's alignment offset a_j (0 to 127). Bits
+       12 to 7 are ignored.
+   * - 4
+     - ``CFG_THRESHOLD``
+     - Bits 11 to 0 give the replacement threshold.
+   * - 5
+     - ``CFG_RANK``
+     - Bits 3 to 0 give the rank K, 1 to ``WINDOW``.
+   * - 6
+     - ``CFG_CONTROL``
+     - Bit 0 enables the filter. Other bits are ignored.
+   * - 7
+     - reserved
+     - Rejected.
+
+A header is six packet words on six consecutive beats: ``HDR_LENGTH``,
+``HDR_ORDER`` and four ``HDR_OFFSET``. The beat after the last word is the
+trigger beat T0. The header is rejected, and starts no sweep, when any of
+the following holds:
+
+- N is odd, below 512 or above 4,096,
+- the slot order is not a permutation of 0 to 3,
+- a beat inside the header has ``in_valid`` low or a packet of another
+  type, which is then discarded as well,
+- T0 is less than 16 beats after the previous accepted trigger.
+
+``HDR_ORDER`` or ``HDR_OFFSET`` outside a header, type 7, and ``CFG_RANK``
+with K = 0 or K above ``WINDOW`` are rejected. A rejected configuration
+write leaves the register unchanged. Every rejection gives one
+``out_error`` pulse, 2 cycles after the beat that decided it.
+
+Configuration registers
+-----------------------
+
+The registers sit in the top, are written only by packets and are shared by
+all four carriers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 58
+
+   * - Register
+     - Width
+     - Reset
+     - Function
+   * - threshold
+     - 12
+     - 64
+     - A sample is replaced when it exceeds the selected order statistic
+       by more than this.
+   * - rank
+     - 4
+     - 6
+     - Rank K of the order statistic, 1 being the smallest of the
+       ``WINDOW`` values ranked.
+   * - enable
+     - 1
+     - 1
+     - With 0 every sample passes unchanged. History is kept either way.
+
+A write changes a pending copy. The pending copy is taken over when a
+header is accepted, and each carrier applies it from its own bin 0 of that
+sweep to the end of the sweep. A write therefore applies from the first
+sweep whose header starts after the write beat, and never part way
+through a sweep.
+
+Timing at the ports
+-------------------
+
+Bin r of the carrier fired in slot j is the lane j sample of beat
+T0 + r - a_j, where a beat is counted whether or not ``in_valid`` is high.
+It leaves on ``out_data`` in cycle T0 + r + L, with L = 19, for all four
+carriers in the same cycle. The latency from input port to output port is
+therefore L + a_j. A bin whose beat had ``in_valid`` low, or that came
+before ``out_ready`` rose, is missing.
+
+A sweep holds bins 0 to N - 1 and no gap is needed between sweeps. A
+trigger T0' before T0 + N ends the current sweep after M = T0' - T0 bins.
+When M is odd, bin M - 1 is reported missing and its history is left
+untouched.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Configuration write during a sweep
+     - The sweep in progress keeps its configuration. The write applies
+       from the next accepted header.
+   * - Header during a sweep
+     - Its words ride the packet channel while bins continue. If it is
+       accepted, its trigger ends the current sweep early as above. If it is
+       rejected, the current sweep continues.
+   * - Trigger before T0 + N
+     - Ends the sweep after M bins, dropping bin M - 1 when M is odd.
+   * - Trigger less than 16 beats after the previous one
+     - The header is rejected with ``out_error``.
+   * - Read and write-back on one bank in one cycle
+     - The read goes ahead. The write-back waits one cycle in the bank's
+       holding register and lands in the next cycle, which never reads that
+       bank twice in a row. Invisible at the ports.
+   * - Write-back and the next read of the same bin
+     - Cannot meet: a bin is read again at least 16 cycles later, and its
+       write-back lands at most 4 cycles after its read.
+   * - Beat during reset or initialization
+     - Ignored. Packets are not decoded, and the beat is recorded as missing
+       in the alignment buffer.
+   * - Standby clear and a header in the same cycle
+     - The clear acts first, so the new sweep sees all history as stale.
+
+Partition ports
+---------------
+
+``irf_carrier`` is placed four times, west to east ``u_carrier0`` to
+``u_carrier3``. Every port except the clock, reset, test and scan ports is
+launched and captured by a register inside the partition.
+
+A carrier stream has three fields: ``valid`` (the bin is present),
+``first`` (bin 0, meaningful on every beat) and a 12-bit sample or value.
+Slot s of a bus uses bit s of ``*_valid`` and ``*_first`` and bits
+12s+11 to 12s of the sample or value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_video``
+     - in
+     - 1
+     - The partition's gated clock from the top.
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, asserted asynchronously, released on the partition's clock.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - As at the top.
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 2 each
+     - The partition's two chains.
+   * - ``lane_in_valid[3:0]``, ``lane_in_first[3:0]``, ``lane_in_sample[47:0]``
+     - in
+     - 56
+     - West lane slots. Slot 0 is this partition's carrier, slots 1 to 3
+       are forwarded.
+   * - ``lane_out_valid[2:0]``, ``lane_out_first[2:0]``, ``lane_out_sample[35:0]``
+     - out
+     - 42
+     - West slots 1 to 3 as east slots 0 to 2, one cycle later.
+   * - ``res_in_valid[2:0]``, ``res_in_first[2:0]``, ``res_in_value[35:0]``
+     - in
+     - 42
+     - Results of the partitions to the west, nearest first.
+   * - ``res_out_valid[3:0]``, ``res_out_first[3:0]``, ``res_out_value[47:0]``
+     - out
+     - 56
+     - Slot 0 is this partition's result, slots 1 to 3 are west slots 0 to
+       2, one cycle later.
+   * - ``cfg_in_clear``, ``cfg_in_enable``, ``cfg_in_rank[3:0]``, ``cfg_in_threshold[11:0]``
+     - in
+     - 18
+     - Configuration chain. ``clear`` is a one-cycle standby clear.
+   * - ``cfg_out_*``
+     - out
+     - 18
+     - The configuration chain, one cycle later.
+
+The top drives ``lane_in_*`` slots 0 to 3 of ``u_carrier0`` from the
+crossbar (slot k carries carrier k), ties lane slot 3 of ``u_carrier1`` to
+``u_carrier3`` and the result slots of ``u_carrier0`` to zero, and takes
+the four results from ``res_out_*`` of ``u_carrier3`` (slot k carries
+carrier 3 - k).

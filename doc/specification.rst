@@ -1,0 +1,320 @@
+Michalovce-IRF specification
+============================
+
+Michalovce-IRF is the staggered-PRI interference rejection filter of the
+marine radar processor. The radar fires four sub-pulses per sweep on four
+carriers, and the timing controller jitters the sweep interval and the slot
+order, so the radar's own echoes line up from sweep to sweep while another
+radar's pulses land at scattered ranges. The filter takes four
+pulse-compressed lanes, one per transmit slot, re-indexes them to the four
+carriers, and compares each carrier's range bin with the same bin of the
+last ten sweeps. A sample that stands out from its history by more than a
+threshold is replaced by an order statistic of that history.
+
+The design is built in IHP SG13G2 with one clock, ``clk_video`` at
+86.4 MHz. It has two levels: the top ``irf_top`` and one hardened
+partition ``irf_carrier``, placed four times as ``u_carrier0`` to
+``u_carrier3`` from west to east. Ports, packets and registers are given
+in the interface page.
+
+Data flow
+---------
+
+.. code-block:: none
+
+   in_* --> input register --> packet decoder --> configuration, sweep state
+                   |
+                   +--> alignment buffer (128 rows) --> 4 read ports --> crossbar
+                                                                          |
+        u_carrier0 --> u_carrier1 --> u_carrier2 --> u_carrier3  <--------+
+                                                         |
+                                      combiner <---------+ --> out_*
+
+The west end of the top registers the input word, decodes the packet
+channel and writes every beat's four samples and its valid bit into the
+alignment buffer. Each lane has one read port, which reads a_j beats behind
+the newest beat, and a 4 x 4 crossbar sends the lanes to the carriers.
+Bin r of all four carriers leaves the crossbar in the same cycle.
+
+The partitions sit in one row. Each keeps its own carrier and forwards the
+others east through one register, and sends its result east together with
+the results of the partitions to its west. Every carrier therefore passes
+exactly five boundary registers: c forwarding registers ahead of its
+partition, one capture, one launch and 3 - c forwarding registers behind
+it. The east end of the top captures the four results, sums them and
+drives ``out_*``.
+
+Sweeps
+------
+
+A header gives the sweep length N (even, 512 to 4,096), the slot order and
+the four alignment offsets. The beat after its last word is the trigger
+beat T0. Bin r of the carrier fired in slot j is the lane j sample of beat
+T0 + r - a_j. Beats are counted whether or not ``in_valid`` is high, so a
+beat with ``in_valid`` low makes a missing bin, never a shifted one.
+
+The sweep ends after bin N - 1, or earlier at the next accepted trigger.
+The next trigger may come at T0 + N, so sweeps can follow with no gap. A
+trigger T0' before T0 + N ends the sweep after M = T0' - T0 bins. When M is
+odd, bin M - 1 is dropped: it is neither read nor written back, and it is
+reported missing. This keeps the bank schedule below intact, because every
+sweep then presents an even number of bin slots. Triggers less than 16
+beats apart are rejected, which keeps a bin from being read again before
+its write-back has landed.
+
+Slot order and offsets switch at the aligned sweep boundary, that is, in
+the cycle in which bin 0 of the new sweep leaves the crossbar. Each read
+port therefore serves one carrier at a time.
+
+Alignment buffer
+----------------
+
+The buffer is a circular register file of 128 rows of 49 bits: four
+samples and the beat's valid bit. Its write side runs on every beat from
+the end of reset, with or without a sweep, because the first bins of a
+sweep come from beats before its header. Beats before ``out_ready`` rises
+are written with the valid bit low. The 128 valid bits are reset, so the
+first sweep after reset reads defined rows.
+
+Each row has its own clock gate, opened only in the cycle in which the row
+is written. The write-data bus is split into eight groups of 16 rows, each
+behind its own register that loads only while one of its rows is next, so
+idle noise on the link toggles one group's inputs and not all 128 rows.
+
+A read port is addressed a_j rows behind the newest written row. The row
+that is overwritten in the cycle of a read at a_j = 127 is read before the
+edge, so 128 rows serve the full offset range. The read ports and the
+crossbar hold still when no sweep is active.
+
+Partition
+---------
+
+Memories and bank schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps, for each of 4,096 bins, ten past samples and an 8-bit
+sweep tag, 128 bits in all. Bin b lives in bank b[0] at address b[11:1]. A
+bank is two ``irf_sram_2048x64`` side by side, holding bits 63 to 0 and 127
+to 64 of the word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word bits
+     - Field
+   * - 12i+11 to 12i (i = 0 to 9)
+     - history sample i, 0 being the newest
+   * - 127 to 120
+     - sweep tag
+
+Each cycle the partition reads the history of the arriving bin and writes
+back the history of an earlier one. The write-back of a bin reaches its
+SRAM 3 cycles after the read. Bins arrive one a cycle with alternating
+parity and the distance is odd, so in steady state the write-back lands in
+the bank that is not being read. An idle gap of odd length between sweeps
+breaks that phase. Each bank therefore has a one-entry holding register:
+when a write-back meets a read on the same bank, the read goes ahead and the
+write waits one cycle. The next cycle reads the other bank, so the held
+write always lands then, and a held write and a new write-back never target
+the same bank. The odd-length drop keeps every run of bins even, so one
+entry is enough.
+
+A missing bin is neither read nor written. Its history and tag stay as
+they were, so the next sweep finds the tag one sweep too old and treats the
+bin as stale.
+
+Freshness
+~~~~~~~~~
+
+Each partition numbers its sweeps with an 8-bit counter that advances on
+every bin 0. A bin's history is fresh only if its tag is the previous
+sweep's number and its index is below the previous sweep's limit, which is
+the highest bin index written in the previous sweep plus one. A stale bin
+passes its sample unchanged, and its history is restarted with all ten
+samples set to the current sample and the tag set to the current sweep.
+
+The limit is cleared at reset and by the standby clear. The top counts
+cycles since the last accepted trigger. After 2^20 cycles (12.1 ms, longer
+than any sweep interval) it sends a one-cycle clear down the configuration
+chain, with the partition clocks enabled for it. The timer sits in the top
+because a partition's clock stops between sweeps. Neither initialization
+contents, a range change nor a long standby can then make old history look
+fresh. The tag still catches a bin skipped inside a sweep, and aliases only
+if the same bin is skipped for 256 sweeps in a row.
+
+Ranking
+~~~~~~~
+
+The ranking unit takes the current sample and the ``WINDOW`` - 1 newest
+history samples, ``WINDOW`` values in all, and selects the value of rank K
+(1 is the smallest). If the filter is enabled, the bin is fresh and the
+sample exceeds that value by more than the threshold, the output is the
+selected value, otherwise the sample. The history is written back with the
+current sample as the newest entry and the oldest dropped. ``WINDOW`` is a
+parameter of ``irf_carrier``, 7 to 11, and is 11.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After reset each partition writes zero history and tag 0 into all 2,048
+addresses of both banks, which takes 2,048 cycles. The sweep counter starts
+at 0 and the limit at 0, so every bin of the first sweep is stale. The top
+holds ``out_ready`` low and ignores input beats until 2,056 cycles after
+its own reset release, which covers the partitions' initialization.
+
+East end
+--------
+
+The combiner registers the four results, forms the 16-bit sum of the
+values that are present, and registers the output word. ``out_valid`` is
+high on every bin of a sweep and ``out_first`` marks bin 0, taken from the
+top's own record of the sweep, so a missing bin 0 still marks the sweep
+start. ``out_missing[c]`` marks a carrier whose bin was missing. Its value
+field is zero and it adds nothing to the sum.
+
+Latency
+-------
+
+The latency L from input port to output port, beyond the offset a_j, is 19
+cycles for every carrier. The limit is 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Cycles
+   * - input register, buffer write
+     - 2
+   * - buffer read register, crossbar register
+     - 2
+   * - boundary registers (forwarding, capture, launch)
+     - 5
+   * - SRAM address register, SRAM access, read-data register
+     - 3
+   * - ranking (two stages), select, decide
+     - 4
+   * - combiner capture, sum, output register
+     - 3
+
+Clocks, reset and power
+-----------------------
+
+There is one clock domain. The ``clk_video`` pin is at the middle of the
+south edge, where the root of the top's tree is. Four partition clock
+gates sit at the root, each driving its own branch to the clock pin at the
+middle of its partition's south edge. A partition's gate is enabled while
+the reset is asserted and for three cycles after it ends, during memory
+initialization, from the acceptance of a header until 24 cycles after the
+sweep's last bin leaves the crossbar, and for 8 cycles around a standby
+clear. Inside a partition the read-data registers have their own gate and
+the SRAM enables follow use.
+
+``rst_n`` asserts every control register asynchronously. The top releases
+its reset through a two-stage synchronizer, and each partition through its
+own, clocked by its gated clock. In ``test_mode`` both synchronizers are
+bypassed to the pin and every clock gate is transparent. During shift the
+SRAMs are disabled.
+
+The minimum low time of ``rst_n`` is 3 cycles. The gate-enable register of
+each partition is set asynchronously by the reset, and the gate's latch
+takes it in the next low phase, so the partition clocks run within one
+cycle. The two stages of each synchronizer are cleared asynchronously. The
+third cycle lets the partitions' pipeline valid registers, which are reset
+asynchronously too, be seen cleared by one full clock before release.
+
+With no sweep active only the clock root, the packet decoder, the write
+side of the alignment buffer and leakage remain. The idle run of the
+testbench streams noise-level samples with ``in_valid`` high and no
+headers, the worse of the two standby cases, and its standard-cell power
+must stay within 15% of the sustained run's.
+
+Scan
+----
+
+Every register is on a scan chain. Each partition has two chains with its
+own ``scan_in[1:0]`` and ``scan_out[1:0]`` on its south edge, and the top
+has four chains of its own. No chain crosses a partition boundary, and none
+ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is about 7.4 mm by 1.55 mm, with the four partitions in one row
+between a west top region and an east top region, above a south strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - First size
+     - Contents
+   * - partition
+     - about 1,600 um by 1,460 um
+     - two SRAMs per row, bank 0 north (R0) and bank 1 south (MX), pins
+       facing a logic band of about 200 um through the middle
+   * - channel between partitions
+     - 30 um (at most 40)
+     - crossing buses, tie cells and top power only
+   * - west top
+     - about 750 um wide
+     - input registers, decoder, alignment buffer, crossbar
+   * - east top
+     - about 100 um wide
+     - combiner and output registers
+   * - south strip
+     - about 80 um tall
+     - clock root, partition gates, reset synchronizer, scan and reset
+       pins
+
+Partition utilization is the standard-cell area (fill, taps and decap
+aside) over the area left to standard cells: the core less the SRAMs, their
+10 um halos and the blocked gap between the two SRAMs of a row. It is held
+to 50 to 54% on the placed partition, aiming at 52%.
+
+Partitions route Metal1 to TopMetal1 and the top Metal1 to TopMetal2. No
+top-level signal passes over a partition.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Route
+     - Width
+     - Cycles a hop
+     - Layer
+   * - lanes
+     - west top to ``u_carrier0``, then partition to partition
+     - 56 in, 42 out
+     - 1
+     - Metal5
+   * - results
+     - partition to partition, ``u_carrier3`` to east top
+     - 42 in, 56 out
+     - 1
+     - Metal5
+   * - configuration
+     - west top through every partition
+     - 18
+     - 1
+     - Metal3
+   * - clock, reset, scan, test
+     - south strip up to each partition
+     - 1 each, 2 chains
+     - reset re-timed once
+     - Metal4
+
+East slot s of one partition and west slot s of the next share a y
+coordinate, so each crossing is a straight wire across the channel.
+
+Power grid
+----------
+
+Partitions have Metal1 rails, Metal5 straps across the SRAM rows that meet
+the SRAMs' Metal4 supply pins, and TopMetal1 straps that form the
+partition's supply pins. The top joins them from TopMetal2. TopMetal2 lines
+wider than 5 um keep 5 um apart where they run side by side for over
+50 um. Static IR drop is shared out as 2.0% inside a partition and 1.0% in
+the top.
