@@ -57,7 +57,9 @@ The sweep ends after bin N - 1, or earlier at the next accepted trigger.
 The next trigger may come at T0 + N, so sweeps can follow with no gap. A
 trigger T0' before T0 + N ends the sweep after M = T0' - T0 bins. When M is
 odd, bin M - 1 is dropped: it is neither read nor written back, and it is
-reported missing. This keeps the bank schedule below intact, because every
+reported missing. The top drops it by sending the bin to the partition
+with ``valid`` low, as it does for every beat outside a sweep. This keeps
+the bank schedule below intact, because every
 sweep then presents an even number of bin slots. Triggers less than 16
 beats apart are rejected, which keeps a bin from being read again before
 its write-back has landed.
@@ -112,12 +114,14 @@ back the history of an earlier one. The write-back of a bin reaches its
 SRAM 3 cycles after the read. Bins arrive one a cycle with alternating
 parity and the distance is odd, so in steady state the write-back lands in
 the bank that is not being read. An idle gap of odd length between sweeps
-breaks that phase. Each bank therefore has a one-entry holding register:
-when a write-back meets a read on the same bank, the read goes ahead and the
-write waits one cycle. The next cycle reads the other bank, so the held
-write always lands then, and a held write and a new write-back never target
-the same bank. The odd-length drop keeps every run of bins even, so one
-entry is enough.
+breaks that phase. A write-back that meets a read on its bank therefore
+waits one cycle in a holding entry while the read goes ahead. The next
+cycle reads the other bank, so the held write always lands then, and it
+never meets a new write-back to the same bank. At most one bank holds a
+write at a time, so each bank has its own holding flag and the held word is
+kept once for both. The odd-length drop keeps every run of bins even, so
+one entry is enough. An assertion in the partition checks that a new
+write-back never finds its bank's holding entry full.
 
 A missing bin is neither read nor written. Its history and tag stay as
 they were, so the next sweep finds the tag one sweep too old and treats the
@@ -127,9 +131,10 @@ Freshness
 ~~~~~~~~~
 
 Each partition numbers its sweeps with an 8-bit counter that advances on
-every bin 0. A bin's history is fresh only if its tag is the previous
+every bin 0, so the first sweep after reset is sweep 1. A bin's history is fresh only if its tag is the previous
 sweep's number and its index is below the previous sweep's limit, which is
-the highest bin index written in the previous sweep plus one. A stale bin
+the highest bin index written in the previous sweep plus one (0 for a sweep
+in which every bin was missing). A stale bin
 passes its sample unchanged, and its history is restarted with all ten
 samples set to the current sample and the tag set to the current sweep.
 
