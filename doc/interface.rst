@@ -138,14 +138,17 @@ the following holds:
 
 - N is odd, below 512 or above 4,096,
 - the slot order is not a permutation of 0 to 3,
-- a beat inside the header has ``in_valid`` low or a packet of another
-  type, which is then discarded as well,
+- a beat inside the header has ``in_valid`` low or any other packet word,
+  type 0 and a new ``HDR_LENGTH`` included, which is then discarded as
+  well,
 - T0 is less than 16 beats after the previous accepted trigger.
 
 ``HDR_ORDER`` or ``HDR_OFFSET`` outside a header, type 7, and ``CFG_RANK``
 with K = 0 or K above ``WINDOW`` are rejected. A rejected configuration
 write leaves the register unchanged. Every rejection gives one
-``out_error`` pulse, 2 cycles after the beat that decided it.
+``out_error`` pulse, 2 cycles after the beat that decided it. A bad length,
+a bad slot order and a short trigger spacing are decided at the sixth
+header word, an interrupted header at the interrupting beat.
 
 Configuration registers
 -----------------------
@@ -228,7 +231,11 @@ When requests meet
      - Ignored. Packets are not decoded, and the beat is recorded as missing
        in the alignment buffer.
    * - Standby clear and a header in the same cycle
-     - The clear acts first, so the new sweep sees all history as stale.
+     - The clear still goes out and reaches every partition before bin 0
+       of the new sweep, so the new sweep sees all history as stale.
+   * - Standby longer than 2^21 cycles
+     - The clear repeats every 2^20 cycles without a trigger. Each repeat
+       finds the limit already cleared.
 
 Partition ports
 ---------------

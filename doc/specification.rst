@@ -211,7 +211,8 @@ middle of its partition's south edge. A partition's gate is enabled while
 the reset is asserted and for three cycles after it ends, during memory
 initialization, from the acceptance of a header until 24 cycles after the
 sweep's last bin leaves the crossbar, and for 8 cycles around a standby
-clear. Inside a partition the read-data registers have their own gate and
+clear. Initialization lasts longer than three cycles, so it covers the
+cycles after reset. Inside a partition the read-data registers have their own gate and
 the SRAM enables follow use.
 
 ``rst_n`` asserts every control register asynchronously. The top releases
@@ -220,8 +221,8 @@ own, clocked by its gated clock. In ``test_mode`` both synchronizers are
 bypassed to the pin and every clock gate is transparent. During shift the
 SRAMs are disabled.
 
-The minimum low time of ``rst_n`` is 3 cycles. The gate-enable register of
-each partition is set asynchronously by the reset, and the gate's latch
+The minimum low time of ``rst_n`` is 3 cycles. The one gate-enable register
+that drives the four partition gates is set asynchronously by the reset, and the gate's latch
 takes it in the next low phase, so the partition clocks run within one
 cycle. The two stages of each synchronizer are cleared asynchronously. The
 third cycle lets the partitions' pipeline valid registers, which are reset
