@@ -1,0 +1,26 @@
+# Synthesis, layout and equivalence commands for the root Makefile.
+
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -n 1)
+LAYOUT_VERSION := $(shell laypnr --version 2>&1 | head -n 1)
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# $(call synth_stage,OUT): OUT.v, OUT.sdc, OUT.stages and OUT.log
+define synth_stage
+	STAGE_OUT=$(1) gatesyn $(SYNTH_SCRIPT) > $(1).log 2>&1 || { tail -n 20 $(1).log; exit 1; }
+	grep -E '^(Warning|Note): \[(FLOW-04[0-2]|SDC-00[0-9])\]' $(1).log || true
+	! grep -E '^Warning: \[SDC-' $(1).log
+	cp $(SDC) $(1).sdc
+endef
+
+# $(call layout_stage,SCRIPT,IN,OUT): fails on a constraint that matches nothing
+define layout_stage
+	STAGE_IN=$(2) STAGE_OUT=$(3) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(3).log $(1) > /dev/null \
+	  || { tail -n 20 $(3).log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(3).log
+endef
+
+# $(call equiv_check,NETLIST,STAGES,DIR): proves NETLIST equal to the RTL
+define equiv_check
+	sh tools/equiv.sh $(1) $(2) $(3)
+endef
