@@ -1,0 +1,74 @@
+# SIGNOFF_MODE selects func or shift. Without it the constraints are those of
+# the layout flow: functional clock, with test_mode and scan_en left free so
+# that scan_en gets a buffer tree and the shift paths get hold repair.
+set mode layout
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# clk_video
+if {$mode eq "shift"} {
+  set period 40.0
+} else {
+  set period 11.574
+}
+create_clock -name clk_video -period $period [get_ports clk_video]
+set_clock_uncertainty -setup 0.35 [get_clocks clk_video]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_video]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+if {$mode eq "func"} {
+  # functional use holds both test controls low
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift: clock gates open, resets straight from the pin, chains selected
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # test_mode is static, and both sign-off modes hold it by case analysis
+  set_false_path -from [get_ports test_mode]
+  # scan_en switches only at the 40 ns of shift, so it gets three cycles here
+  set_multicycle_path -setup 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 2 -from [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# front end and scan converter
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_video]
+set_input_delay {*}$outside -max 4.6 [get_ports in_*]
+set_input_delay {*}$outside -min 0.0 [get_ports in_*]
+set_output_delay {*}$outside -max 5.8 [get_ports out_*]
+set_output_delay {*}$outside -min 0.0 [get_ports out_*]
+
+# test ports
+# The tester gets 4.0 ns on each side. The partitions' own scan and test
+# ports assume 6.0 ns outside, of which the south strip takes the rest.
+set test_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max 4.0 $test_inputs
+set_input_delay {*}$outside -min 0.0 $test_inputs
+set_output_delay {*}$outside -max 4.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# reset
+# rst_n is asserted asynchronously and released through the synchronizers of
+# the top and of each partition (or straight from the pin in test_mode), so
+# it is bounded rather than timed against the clock, and needs no hold check.
+# The bound covers the tree that takes it to every register of the top in
+# test_mode.
+set_input_delay -clock clk_video 0.0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,50 @@
+set site CoreSite
+set sram_cell RM_IHPSG13_1P_2048x64_c2_bm_bist
+set routing_layers Metal1-TopMetal1
+
+# floorplan
+# Two SRAMs side by side fill the core's width with a blocked gap between
+# them. The band holds the logic, so its height in rows sets the utilization.
+# The core stays off the west and east edges so that no rail or SRAM strap
+# ends on the boundary, where it would become a supply pin.
+set core_sites 3334
+set core_margin 2.4
+set band_rows 44
+set sram_halo 10.0
+set sram_north_west *u_bank0.u_sram_low*
+set sram_north_east *u_bank0.u_sram_high*
+set sram_south_west *u_bank1.u_sram_low*
+set sram_south_east *u_bank1.u_sram_high*
+
+# pins
+set lane_layer Metal5
+set config_layer Metal3
+set south_layer Metal4
+set south_pin_step 2.88
+
+# power grid
+set supply_pins {^VDD$ VDD ^VDD!$ VDD ^VDDARRAY!$ VDD ^VSS$ VSS ^VSS!$ VSS}
+set rail_width 0.44
+set top_strap_layer TopMetal1
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 20.0
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 25.2
+set sram_strap_offset 6.0
+
+# placement
+set place_density 0.60
+set layout_dont_use {
+  sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# scan
+set scan_chains 2
+set scan_column_width 20.0
+set scan_swap {{^sg13g2_dfrbp(q?)_([0-9]+)$} {sg13g2_sdfrbp\1_\2}}
+set scan_in_pin SCD
+set scan_enable_pin SCE

@@ -1,0 +1,201 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach lib [$db getLibs] {
+  set row_site [$lib findSite $site]
+  if {$row_site ne "NULL"} {
+    break
+  }
+}
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set partition_master [$db findMaster $partition_cell]
+set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
+set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
+
+# outline
+# Regions are whole sites wide and whole rows tall. The partitions sit on the
+# south strip and reach the north edge, one channel apart.
+set west [expr {round($west_width / $site_width) * $site_width}]
+set east [expr {round($east_width / $site_width) * $site_width}]
+set channel [expr {round($channel_width / $site_width) * $site_width}]
+set south [expr {round($south_height / $row_height) * $row_height}]
+set period [expr {$partition_width + $channel}]
+set width [expr {$west + 4 * $partition_width + 3 * $channel + $east}]
+set height [expr {$south + $partition_height}]
+initialize_floorplan -site $site -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+source [file join $flow_dir lib tracks.tcl]
+set_routing_layers -signal $routing_layers
+
+# partitions, west to east in name order
+proc micron_box {x0 y0 x1 y1} {
+  upvar dbu dbu
+  lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}
+}
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_cell} continue
+  $inst getName
+}]]
+if {[llength $partitions] != 4} {
+  error "found [llength $partitions] instances of $partition_cell"
+}
+set index 0
+foreach name $partitions {
+  set x [expr {$west + $index * $period}]
+  place_macro -macro_name $name -location [list $x $south] -orientation R0 -exact
+  incr index
+}
+
+# keep-outs
+# Rows stop a halo short of each partition.
+set halo_x [expr {ceil($partition_halo / $site_width - 1e-6) * $site_width}]
+set halo_y [expr {ceil($partition_halo / $row_height - 1e-6) * $row_height}]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# channels
+# A channel holds only the crossing wires, power and the tie cells of the
+# partition inputs that face it, so it is a fence of its own.
+for {set index 1} {$index < 4} {incr index} {
+  set x0 [expr {$west + $index * $period - $channel}]
+  set region [odb::dbRegion_create $block channel$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[micron_box $x0 $south [expr {$x0 + $channel}] $height]
+  odb::dbGroup_create $region channel$index
+}
+
+# partition ties
+# Every tied partition input gets its own tie cell, fixed on the pin's row
+# just west of the halo, so the tie net is a stub. Three pins share a row, so
+# the ties of a row stand side by side.
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at $y"
+}
+repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+set placed_ties 0
+set row_ends {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set loads [lmap load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        set load
+      }]
+    }
+  }
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne $partition_cell} {
+    continue
+  }
+  set pin [lindex $loads 0]
+  set partition [$pin getInst]
+  set pin_box [$pin getBBox]
+  if {[$pin_box xMin] != [[$partition getBBox] xMin]} {
+    error "tied pin [$partition getName]/[[$pin getMTerm] getName] is not on the west edge"
+  }
+  set row [expr {int(([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu / $row_height)}]
+  set key [list [$partition getName] $row]
+  if {![dict exists $row_ends $key]} {
+    dict set row_ends $key [expr {[[$partition getBBox] xMin] - round($halo_x * $dbu)}]
+  }
+  set x [expr {[dict get $row_ends $key] - [[$inst getMaster] getWidth]}]
+  dict set row_ends $key $x
+  set y [expr {round($row * $row_height * $dbu)}]
+  $inst setOrient [row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set fence [$block findRegion channel[lsearch $partitions [$partition getName]]]
+  if {$fence ne "NULL"} {
+    [lindex [$fence getGroups] 0] addInst $inst
+  }
+  incr placed_ties
+}
+puts "partition ties: $placed_ties"
+
+# clock root
+# The four partition clock gates sit in the south strip at the middle, where
+# the clock pin is, each feeding its own branch.
+set middle [expr {0.24 + 0.48 * round(($width / 2.0 - 0.24) / 0.48)}]
+set gates [lmap name $partitions {
+  set clock_net [[[$block findInst $name] findITerm clk_video] getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set gate
+}]
+set gate_step [expr {[[[lindex $gates 0] getMaster] getWidth] + round(4 * $site_width * $dbu)}]
+set x [expr {round(($middle - 2 * $gate_step / double($dbu)) / $site_width) * round($site_width * $dbu)}]
+set y [expr {round($root_rows * $row_height * $dbu)}]
+foreach gate $gates {
+  $gate setOrient [row_orient $y]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  incr x $gate_step
+}
+
+# The reset synchronizer and the gate enable stay beside the root.
+set root [odb::dbRegion_create $block clock_root]
+$root setRegionType INCLUSIVE
+odb::dbBox_create $root {*}[micron_box [expr {$middle - 60.0}] 0 [expr {$middle + 60.0}] [expr {$south - $halo_y}]]
+set root_group [odb::dbGroup_create $root clock_root]
+foreach inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]] || [string match u_gate_control.* [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $root_group addInst $inst
+    }
+  }
+}
+
+# west and east pins
+# The input link faces the middle of the west top, and the output link the
+# result pins of the east partition.
+proc edge_pins {pattern} {
+  lsort -dictionary [lmap bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    $bterm getName
+  }]
+}
+set inputs [edge_pins in_*]
+set outputs [edge_pins out_*]
+foreach {edge_x layer ports} [list 0 $west_layer $inputs $width $east_layer $outputs] {
+  set y [expr {$south + $partition_height / 2.0 - $edge_pin_step * ([llength $ports] - 1) / 2.0}]
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $edge_x $y] -force_to_die_boundary
+    set y [expr {$y + $edge_pin_step}]
+  }
+}
+
+# south pins
+# Clock, reset and test controls sit at the middle. Each partition's chains
+# leave from right under its own scan pins, and the top's own chains start
+# and end under the middle of the west top.
+proc place_south_pins {ports center} {
+  upvar south_layer layer south_pin_step step
+  set x [expr {$center - $step * ([llength $ports] - 1) / 2.0}]
+  foreach port $ports {
+    place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+place_south_pins {rst_n clk_video test_mode scan_en} [expr {$middle + $south_pin_step / 2.0}]
+place_south_pins {scan_in[3] scan_in[2] scan_in[1] scan_in[0] scan_out[0] scan_out[1] scan_out[2] scan_out[3]} [expr {$west / 2.0}]
+set index 0
+foreach name $partitions {
+  set inst [$block findInst $name]
+  foreach pin {scan_in[0] scan_in[1] scan_out[0] scan_out[1]} {
+    set box [[$inst findITerm $pin] getBBox]
+    regexp {(\w+)\[(\d)\]} $pin -> bus bit
+    set port "${bus}\[[expr {4 + 2 * $index + $bit}]\]"
+    place_pin -pin_name $port -layer $south_layer -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] 0] -force_to_die_boundary
+  }
+  incr index
+}

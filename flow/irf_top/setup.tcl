@@ -1,0 +1,50 @@
+set site CoreSite
+set partition_cell irf_carrier
+set routing_layers Metal1-TopMetal2
+
+# floorplan
+# The partitions fix the middle of the die. The west and east top regions,
+# the channels and the south strip are first sizes, rounded to whole sites
+# and rows (see the specification's floorplan section).
+set west_width 750.0
+set east_width 100.0
+set channel_width 30.0
+set south_height 80.0
+set partition_halo 5.0
+set root_rows 2
+
+# pins
+set west_layer Metal3
+set east_layer Metal3
+set south_layer Metal4
+set edge_pin_step 3.78
+set south_pin_step 2.88
+
+# power grid
+set supply_pins {^VDD$ VDD ^VSS$ VSS}
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_spacing 10.0
+set strap_step 75.6
+set top_layer TopMetal2
+set top_width 12.0
+set top_spacing 28.0
+set top_pitch 80.0
+set top_offset 14.0
+
+# placement
+set place_density 0.65
+set layout_dont_use {
+  sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+  sg13g2_ebufn_* sg13g2_einvn_*
+}
+set tie_ports {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# scan
+set scan_chains 4
+set scan_column_width 20.0
+set scan_swap {{^sg13g2_dfrbp(q?)_([0-9]+)$} {sg13g2_sdfrbp\1_\2}}
+set scan_in_pin SCD
+set scan_enable_pin SCE
+set scan_out_buffer sg13g2_buf_2

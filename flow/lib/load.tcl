@@ -1,0 +1,35 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set block_name $::env(BLOCK)
+set_thread_count $::env(THREADS)
+source [file join $flow_dir $block_name setup.tcl]
+
+# design
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+  }
+  read_verilog $::env(STAGE_IN)
+} else {
+  read_db $::env(STAGE_IN)
+}
+
+# slow corner
+read_liberty $::env(CELL_LIB_SLOW)
+foreach lib $::env(MACRO_LIB_SLOW) {
+  read_liberty $lib
+}
+if {[file extension $::env(STAGE_IN)] eq ".v"} {
+  link_design $block_name
+}
+read_sdc $::env(SDC)
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+set_dont_use $layout_dont_use
+
+proc save_stage {base} {
+  write_def $base.def
+  write_verilog $base.v
+  file copy -force $::env(SDC) $base.sdc
+  write_db $base.odb
+}

@@ -1,0 +1,24 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+global_placement -timing_driven -density $place_density
+source [file join $flow_dir lib scan_stitch.tcl]
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+check_placement -verbose
+
+# every endpoint constrained, scan included
+with_output_to_variable setup_report {check_setup -verbose}
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  error "check_setup is not clean"
+}
+
+source [file join $flow_dir lib checks.tcl]
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+source [file join $flow_dir lib report.tcl]
+save_stage $::env(STAGE_OUT)

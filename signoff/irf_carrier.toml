@@ -1,0 +1,39 @@
+include = "signoff/irf_carrier.limits.toml"
+design = "designs/irf_carrier.json"
+
+[files]
+synth = "build/irf_carrier/1_synth.v"
+def = "build/irf_carrier/6_final.def"
+gds = "build/irf_carrier/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irf_carrier.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irf_carrier.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# Every data port is a register-to-register crossing over a 30 um channel,
+# with 6.0 ns of the period left to the neighbour and the wire.
+[[timing.port]]
+name = ["lane_in_*", "res_in_*", "cfg_in_*", "scan_in*", "scan_en", "test_mode"]
+input_ns = [0.1, 6.0]
+
+[[timing.port]]
+name = ["lane_out_*", "res_out_*", "cfg_out_*", "scan_out*"]
+output_ns = [-0.1, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
