@@ -255,9 +255,9 @@ between a west top region and an east top region, above a south strip.
      - First size
      - Contents
    * - partition
-     - about 1,600 um by 1,460 um
+     - 1,605.12 um by 1,443.96 um
      - two SRAMs per row, bank 0 north (R0) and bank 1 south (MX), pins
-       facing a logic band of about 200 um through the middle
+       facing a logic band of 44 rows (166.32 um) through the middle
    * - channel between partitions
      - 30 um (at most 40)
      - crossing buses, tie cells and top power only
@@ -276,6 +276,43 @@ Partition utilization is the standard-cell area (fill, taps and decap
 aside) over the area left to standard cells: the core less the SRAMs, their
 10 um halos and the blocked gap between the two SRAMs of a row. It is held
 to 50 to 54% on the placed partition, aiming at 52%.
+
+The partition outline follows from the SRAMs and that target. An SRAM with
+its 10 um halo on the band side is 636.7 um tall, which takes 169 rows of
+3.78 um, so each SRAM row is 638.82 um. The core is 3,334 sites of 0.48 um
+(1,600.32 um): two SRAMs of 784.48 um and a 31.36 um gap made of two halos
+and 11.36 um of blocked space. A 2.4 um margin on the west and east edges
+keeps rails and straps off the outline. The placed partition of run 1 has
+138,974 um2 of standard cells after scan, ties, port buffers and repair. At
+52% that needs 138,974 / (0.52 x 1,600.32 um x 3.78 um) = 44.2 rows, so the
+band has 44 rows and the partition measures 52.2%.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirement estimate
+     - First synthesis
+     - Main contents
+   * - ``irf_carrier``
+     - 13,000 cells
+     - 4,414 cells (1,356 registers, 4 SRAMs)
+     - read-data, write-back and holding registers, rank network, port and
+       feedthrough registers
+   * - ``irf_top``
+     - 12,000 cells
+     - 15,249 cells (7,209 registers, 140 clock gates)
+     - alignment buffer and its read multiplexers (about 5,000 cells),
+       decoder, combiner
+
+The partition at ``WINDOW`` 11, the largest value allowed, comes to about a
+third of the estimate, because the planned units need no more. Nothing is
+added to reach the estimate. The top exceeds its estimate by the buffer's
+read multiplexers. The all-level count is about 33,000 cells with 16 SRAMs,
+against about 64,000 in the requirements.
 
 Partitions route Metal1 to TopMetal1 and the top Metal1 to TopMetal2. No
 top-level signal passes over a partition.

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one layout run that decided something. Slack is in ns at the
+slow corner (setup) and the fast corner (hold), with the clocks as the stage
+had them. Area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - db77dd3
+     - ``irf_carrier``
+     - detailed placement
+     - +1.326
+     - 0
+     - -0.68 (ideal clocks, unrepaired)
+     - not routed
+     - not routed
+     - 138,974
+     - ``001-carrier-placement.rst``
