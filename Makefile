@@ -99,3 +99,25 @@ ci-place:
 
 clean:
 	rm -rf $(OUT)
+
+# simulation checks
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export SIM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+XPROP_NETLIST ?= build/irf_carrier/3_place.v
+
+# the top's chains run through the partitions, so both netlists are read
+SCAN_NETLIST_irf_top := build/irf_top/3_place.v build/irf_carrier/3_place.v
+SCAN_NETLIST ?= $(or $(SCAN_NETLIST_$(BLOCK)),$(OUT)/3_place.v)
+SCAN_STITCH_LOG ?= $(OUT)/3_place.log
+
+.PHONY: xprop scan-sim
+
+xprop:
+	sh scripts/xprop.sh build/irf_top/xprop $(XPROP_NETLIST)
+
+scan-sim:
+	sh scripts/scan_sim.sh $(BLOCK) $(OUT)/scan $(SCAN_STITCH_LOG) $(SCAN_NETLIST)
