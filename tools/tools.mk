@@ -24,3 +24,18 @@ endef
 define equiv_check
 	sh tools/equiv.sh $(1) $(2) $(3)
 endef
+
+# Stages after placement source the layout tool's own commands from these
+# hooks (session.tcl after loading, then one named after the step).
+export LAYOUT_HOOKS := tools/hooks
+HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
+# every tool that the flow and the checks call
+TOOLS := gatesyn laypnr eqcheck poppy openroad signoff klayout python3
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(TOOLS)"
