@@ -31,15 +31,15 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # shift: clock gates open, resets straight from the pin, chains selected
+  # shift opens the clock gates, takes the resets from the pin and selects
+  # the chains
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # test_mode is static, and both sign-off modes hold it by case analysis
-  set_false_path -from [get_ports test_mode]
-  # scan_en switches only at the 40 ns of shift, so it gets three cycles here
-  set_multicycle_path -setup 3 -from [get_ports scan_en]
-  set_multicycle_path -hold 2 -from [get_ports scan_en]
+  # test_mode is static and scan_en switches only at the 40 ns of shift, so
+  # in layout both get three functional cycles
+  set_multicycle_path -setup 3 -from [get_ports {test_mode scan_en}]
+  set_multicycle_path -hold 2 -from [get_ports {test_mode scan_en}]
 }
 
 # drivers and loads
@@ -67,8 +67,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # rst_n is asserted asynchronously and released through the synchronizers of
 # the top and of each partition (or straight from the pin in test_mode), so
 # it is bounded rather than timed against the clock, and needs no hold check.
-# The bound covers the tree that takes it to every register of the top in
-# test_mode.
+# The bound lets a release reach every register of the top, across the whole
+# die in test_mode, within one functional cycle.
 set_input_delay -clock clk_video 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

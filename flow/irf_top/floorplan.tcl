@@ -15,8 +15,8 @@ set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 
 # outline
-# Regions are whole sites wide and whole rows tall. The partitions sit on the
-# south strip and reach the north edge, one channel apart.
+# Regions are whole sites wide and whole rows tall. The partitions stand on
+# the south strip and reach the north edge, one channel apart.
 set west [expr {round($west_width / $site_width) * $site_width}]
 set east [expr {round($east_width / $site_width) * $site_width}]
 set channel [expr {round($channel_width / $site_width) * $site_width}]
@@ -47,8 +47,7 @@ foreach name $partitions {
   incr index
 }
 
-# keep-outs
-# Rows stop a halo short of each partition.
+# halos
 set halo_x [expr {ceil($partition_halo / $site_width - 1e-6) * $site_width}]
 set halo_y [expr {ceil($partition_halo / $row_height - 1e-6) * $row_height}]
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
@@ -76,11 +75,14 @@ proc row_orient {y} {
   }
   error "no row at $y"
 }
-repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
+foreach port $tie_ports {
+  repair_tie_fanout -separation 2.0 $port
+}
+set tie_cells [lmap port $tie_ports {lindex [split $port /] 0}]
 set placed_ties 0
 set row_ends {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] ni $tie_cells} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -143,9 +145,11 @@ foreach gate $gates {
 }
 
 # The reset synchronizer and the gate enable stay beside the root.
+set root_x0 [expr {$middle - $root_width / 2.0}]
+set root_x1 [expr {$middle + $root_width / 2.0}]
 set root [odb::dbRegion_create $block clock_root]
 $root setRegionType INCLUSIVE
-odb::dbBox_create $root {*}[micron_box [expr {$middle - 60.0}] 0 [expr {$middle + 60.0}] [expr {$south - $halo_y}]]
+odb::dbBox_create $root {*}[micron_box $root_x0 0 $root_x1 [expr {$south - $halo_y}]]
 set root_group [odb::dbGroup_create $root clock_root]
 foreach inst [$block getInsts] {
   if {[string match u_reset_sync.* [$inst getName]] || [string match u_gate_control.* [$inst getName]]} {
@@ -153,6 +157,64 @@ foreach inst [$block getInsts] {
       $root_group addInst $inst
     }
   }
+}
+foreach inst [$root_group getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm Q] eq "NULL"} {
+    continue
+  }
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    set cell [$load getInst]
+    if {[$cell getGroup] eq "NULL" && ![[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock]} {
+      $root_group addInst $cell
+    }
+  }
+}
+
+# east top
+# The combiner's registers and those behind the output ports are held in
+# the middle of the east top, beside the output pins and the east partition's
+# result pins, so that the long wire from the west comes before them, where
+# the whole cycle is left. The combiner's sweep record stays free but for its
+# last stage, so it spreads along the south strip.
+set east_x [expr {$width - $east}]
+set region [odb::dbRegion_create $block east_top]
+$region setRegionType INCLUSIVE
+set east_y [expr {round(($south + ($partition_height - $east_top_height) / 2.0) / $row_height) * $row_height}]
+odb::dbBox_create $region {*}[micron_box [expr {$east_x + $halo_x}] $east_y $width [expr {$east_y + $east_top_height}]]
+set east_group [odb::dbGroup_create $region east_top]
+foreach bterm [$block getBTerms] {
+  if {[string match out_* [$bterm getName]]} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        $east_group addInst [$iterm getInst]
+      }
+    }
+  }
+}
+proc feeds_only_record {inst} {
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$load getInst] ne $inst && ![string match u_combiner.*_delay* [[$load getInst] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_combiner.* $name] || ![[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  if {![string match u_combiner.*_delay* $name] || ![feeds_only_record $inst]} {
+    $east_group addInst $inst
+  }
+}
+
+# south strip
+# The placer keeps the top's logic out of the strip under the partitions,
+# which takes the root, the buffers of the long wires and the clock tree.
+# The blockages are soft, so buffers can still be legalized there.
+foreach {x0 x1} [list $west $root_x0 $root_x1 $east_x] {
+  create_blockage -region [list $x0 0 $x1 $south] -soft
 }
 
 # west and east pins

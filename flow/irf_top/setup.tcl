@@ -5,13 +5,15 @@ set routing_layers Metal1-TopMetal2
 # floorplan
 # The partitions fix the middle of the die. The west and east top regions,
 # the channels and the south strip are first sizes, rounded to whole sites
-# and rows (see the specification's floorplan section).
+# and rows.
 set west_width 750.0
 set east_width 100.0
+set east_top_height 378.0
 set channel_width 30.0
 set south_height 80.0
 set partition_halo 5.0
 set root_rows 2
+set root_width 120.0
 
 # pins
 set west_layer Metal3
@@ -34,7 +36,11 @@ set top_pitch 80.0
 set top_offset 14.0
 
 # placement
+# The long wires of the top get their buffers from the slew repair, which
+# strings them too slowly for the paths that cross the die, so setup is
+# repaired at placement as well, without taking those buffers out.
 set place_density 0.65
+set place_setup_repair {-skip_pin_swap -skip_buffer_removal}
 set layout_dont_use {
   sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn_* sg13g2_einvn_*

@@ -1,0 +1,69 @@
+include = "signoff/irf_top.limits.toml"
+design = "designs/irf_top.json"
+patience = 3
+
+# The partition's views are those written from its finished layout. An
+# early run on a placed partition points views at that stage's views with -D.
+[vars]
+views = "build/irf_carrier/6_final"
+
+[files]
+synth = "build/irf_top/1_synth.v"
+def = "build/irf_top/6_final.def"
+gds = "build/irf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/irf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irf_top.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "irf_carrier"
+lef = "$views.lef"
+gds = "$views.gds"
+lib = { slow = "${views}_slow.lib", typical = "${views}_typ.lib", fast = "${views}_fast.lib" }
+report = "build/signoff/irf_carrier/report.json"
+
+# In shift the link ports keep the front end's and the scan converter's
+# budgets, against the slower clock.
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.8]
+
+# The tester's side of the scan and test pins. The partitions' own scan
+# ports take 6.0 ns of the period from outside, of which the south strip
+# takes what the tester leaves.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "scan_en", "scan_in*", "clk_video"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 20.0
+
+# The top's own four chains are stitched in layout, after global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
