@@ -37,6 +37,8 @@
       "rtl/irf_gate_control.sv",
       "rtl/irf_combiner.sv",
       "rtl/irf_top.sv",
+      "model/irf_model.sv",
+      "tb/irf_tests.sv",
       "tb/irf_tb.sv"
     ],
     "inc": [],
@@ -49,12 +51,13 @@
       "+test=align",
       "+test=missing",
       "+test=config",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=resets"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/irf_model.sv",
   "macros": [
     "RM_IHPSG13_1P_2048x64_c2_bm_bist"
   ],

@@ -38,6 +38,7 @@
     "top": "irf_tb",
     "files": [
       "model/irf_model.sv",
+      "tb/irf_tests.sv",
       "tb/irf_tb.sv"
     ],
     "inc": [],
@@ -49,7 +50,8 @@
       "+test=align",
       "+test=missing",
       "+test=config",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=resets"
     ]
   },
