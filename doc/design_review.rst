@@ -24,7 +24,7 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - A sweep cut after an odd number of bins M drops bin M - 1 (not read,
        not written back, reported missing). Triggers under 16 beats apart
        are rejected.
-     - ``early_end``, holding-register assertion in the partition
+     - ``early``, holding-register assertion in the partition
    * - R2
      - After reset every bin holds the same tag, so a long sweep after short
        ones at the aliasing sweep number, or a range change lasting 256
@@ -33,14 +33,14 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - A bin is fresh only if its tag is the previous sweep's number and its
        index is below the previous sweep's limit. The limit is cleared at
        reset and by the standby clear.
-     - ``aliasing``, ``standby``
+     - ``standby``
    * - R3
      - The alignment buffer was written only during a sweep, so bins taken
        from beats before a header read stale or never-written rows.
      - serious
      - The write side runs on every beat from the end of reset, with reset
        valid bits, and only the read side stops in idle.
-     - ``gaps``, ``resets``, four-state run
+     - ``align``, ``resets``, four-state check (``make xprop``)
    * - R4
      - Gated partition clocks gave the partitions' reset registers no edge
        while reset was asserted, so they kept their old state.
@@ -48,13 +48,13 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - The partition gates are enabled during reset and for three cycles
        after, and each partition's reset asserts asynchronously from its
        pin.
-     - ``resets``, four-state run
+     - ``resets``, four-state check (``make xprop``)
    * - R5
      - Shifting a 0 into the partition's reset synchronizer cleared the
        partition and both of its chains.
      - serious
      - In ``test_mode`` each reset synchronizer passes the pin.
-     - scan shift simulation
+     - scan shift simulation (``make scan-sim``)
    * - R6
      - A missing beat at bin 0 dropped ``out_valid`` on that bin, so the
        sweep start was lost and four good values with it.
@@ -68,7 +68,7 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - Utilization is standard-cell area over the core less SRAMs, their
        10 um halos and the gap between the SRAMs of a row, held to 50 to
        54%.
-     - floorplan check in CI
+     - ``make check-floorplan`` in CI
    * - R8
      - Lane slot 3 of ``u_carrier1`` and ``u_carrier2`` was undriven.
      - minor
@@ -86,7 +86,7 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - minor
      - The read counts back from the newest written row, 128 rows serve
        offsets 0 to 127.
-     - ``offsets``
+     - ``align``
    * - R11
      - The partition estimate of 13,000 cells is about 2.6 times what the
        planned units need.
@@ -103,19 +103,19 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - A very short sweep reads bin 0 again before its write-back lands.
      - minor
      - Triggers at least 16 beats apart.
-     - ``early_end`` (16 accepted, 15 rejected)
+     - ``early`` (16 accepted, 15 rejected)
    * - R14
      - Boundary hold margin is about 130 ps at the fast corner at zero skew.
      - minor
      - Skew between facing boundary registers is measured on the flat
        design.
-     - flat timing script at the fast corner
+     - ``make flat-timing`` at the fast corner
    * - R15
      - Idle toggling of the buffer write bus reaching all 128 rows could
        take 10% of full load alone.
      - minor
      - Write bus in groups of 16 rows, each behind its own register.
-     - ``idle`` power figure
+     - ``idle`` run and ``make idle-power``
    * - S1
      - The standby timer stopped with the partition clock, so after hours
        of standby the first sweep filtered against old history.
