@@ -20,6 +20,12 @@ define layout_stage
 	! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(3).log
 endef
 
+# $(call layout_check,SCRIPT,LOG): a check in the layout tool, whose exit
+# code is the check's verdict and whose log holds its report
+define layout_check
+laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null
+endef
+
 # $(call equiv_check,NETLIST,STAGES,DIR): proves NETLIST equal to the RTL
 define equiv_check
 	sh tools/equiv.sh $(1) $(2) $(3)
