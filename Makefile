@@ -8,16 +8,29 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP := $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_LIB_FAST := $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SRAM_GDS := $(PLATFORM_DIR)/gds/$(SRAM).gds
 export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
 # blocks
 MACRO_LEF_irf_carrier := $(SRAM_LEF)
 MACRO_LIB_SLOW_irf_carrier := $(SRAM_LIB_SLOW)
+MACRO_LIB_TYP_irf_carrier := $(SRAM_LIB_TYP)
+MACRO_LIB_FAST_irf_carrier := $(SRAM_LIB_FAST)
+MACRO_GDS_irf_carrier := $(SRAM_GDS)
 export MACRO_LEF := $(MACRO_LEF_$(BLOCK))
 export MACRO_LIB_SLOW := $(MACRO_LIB_SLOW_$(BLOCK))
+export MACRO_LIB_TYP := $(MACRO_LIB_TYP_$(BLOCK))
+export MACRO_LIB_FAST := $(MACRO_LIB_FAST_$(BLOCK))
+MACRO_GDS := $(MACRO_GDS_$(BLOCK))
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(BLOCK).json)
 export SDC := constraints/$(BLOCK).sdc
 
@@ -29,6 +42,7 @@ KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEF) $(MACRO_LIB_S
 TOOL_FILES := tools/tools.mk
 
 .PHONY: all synth floorplan place timing picture check-floorplan equiv early ci-place clean FORCE
+.PHONY: cts grt route fill final gds netlist spef lef liberty views routed-picture equiv-final
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -76,6 +90,95 @@ $(OUT)/3_place.%.inputs: $(OUT)/3_place.odb FORCE
 $(OUT)/3_place.%.timing.rpt: $(OUT)/3_place.%.inputs
 	SIGNOFF_MODE=$* $(call layout_stage,flow/lib/timing.tcl,$(OUT)/3_place.odb,$(OUT)/3_place.$*)
 
+# clock tree, routing and finish
+# Every stage from the tree on times the slow and the fast corner together.
+LATE_KIT_FILES := $(KIT_FILES) $(CELL_LIB_FAST) $(MACRO_LIB_FAST) $(RCX_RULES)
+LATE_FILES := $(SDC) $(FLOW_SCRIPTS) $(TOOL_FILES) $(HOOK_FILES) $(LATE_KIT_FILES)
+
+cts: $(OUT)/4_cts.odb
+grt: $(OUT)/5_1_grt.odb
+route: $(OUT)/5_2_route.odb
+fill: $(OUT)/5_3_fill.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
+netlist: $(OUT)/6_final.v
+spef: $(OUT)/6_final.spef
+lef: $(OUT)/6_final.lef
+liberty: $(OUT)/6_final_slow.lib $(OUT)/6_final_typ.lib $(OUT)/6_final_fast.lib
+views: lef liberty netlist spef
+routed-picture: $(OUT)/routed.png
+
+$(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
+	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
+	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
+	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/5_3_fill.inputs: $(OUT)/5_2_route.odb FORCE
+	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/6_final.inputs: $(OUT)/5_3_fill.odb FORCE
+	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
+	CORNERS='slow fast' $(call layout_stage,flow/lib/cts.tcl,$(OUT)/3_place.odb,$(OUT)/4_cts)
+
+$(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
+	CORNERS='slow fast' $(call layout_stage,flow/lib/grt.tcl,$(OUT)/4_cts.odb,$(OUT)/5_1_grt)
+
+$(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
+	CORNERS='slow fast' $(call layout_stage,flow/lib/route.tcl,$(OUT)/5_1_grt.odb,$(OUT)/5_2_route)
+
+$(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.inputs
+	CORNERS=slow $(call layout_stage,flow/lib/fill.tcl,$(OUT)/5_2_route.odb,$(OUT)/5_3_fill)
+
+$(OUT)/6_final.odb: $(OUT)/6_final.inputs
+	CORNERS='slow fast' $(call layout_stage,flow/lib/finish.tcl,$(OUT)/5_3_fill.odb,$(OUT)/6_final)
+
+$(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb
+
+# GDS
+# KLayout finds the LEF files relative to the DEF's folder, so the
+# technology file is written there. IHP's SRAM views hold empty cells, and
+# the DEF's placement blockages have no layer in the stream.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(OUT)/6_final.gds.inputs: $(OUT)/6_final.def FORCE
+	$(call inputs,$< $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(CELL_GDS) $(MACRO_GDS) $(PLATFORM_DIR)/sg13g2.lyt,$(shell klayout -v))
+
+$(OUT)/6_final.gds: $(OUT)/6_final.gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	  --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/6_final.gds.log 2>&1 \
+	  || { tail -n 20 $(OUT)/6_final.gds.log; exit 1; }
+	! grep -E '^(\[ERROR\]|Warning)' $(OUT)/6_final.gds.log | grep -v "purpose 'BLOCKAGE'"
+
+# partition views
+# Each Liberty view comes from a session with its corner alone, and from
+# constraints without the input driving cell, which the model would
+# otherwise count into every arc.
+$(OUT)/6_final.views.sdc: $(SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(OUT)/6_final_%.inputs: $(OUT)/6_final.odb $(OUT)/6_final.views.sdc FORCE
+	$(call inputs,$(OUT)/6_final.odb $(OUT)/6_final.spef $(OUT)/6_final.views.sdc $(LATE_FILES) $(CELL_LIB_TYP) $(MACRO_LIB_TYP),$(LAYOUT_VERSION))
+
+$(OUT)/6_final_%.lib: $(OUT)/6_final_%.inputs
+	SDC=$(OUT)/6_final.views.sdc CORNERS=$* VIEW_SPEF=$(OUT)/6_final.spef \
+	  $(call layout_stage,flow/lib/views.tcl,$(OUT)/6_final.odb,$(OUT)/6_final_$*)
+
+$(OUT)/6_final.lef.inputs: $(OUT)/6_final.odb FORCE
+	$(call inputs,$< flow/lib/abstract.tcl $(TOOL_FILES),$(LAYOUT_VERSION))
+
+$(OUT)/6_final.lef: $(OUT)/6_final.lef.inputs
+	ABSTRACT_LEF=$@ $(call layout_stage,flow/lib/abstract.tcl,$(OUT)/6_final.odb,$(OUT)/6_final_lef)
+
 # pictures and checks on the placed DEF, in the open tools
 $(OUT)/placed.inputs: $(OUT)/3_place.def FORCE
 	$(call inputs,$< flow/lib/picture.tcl,)
@@ -84,12 +187,22 @@ $(OUT)/placed.png: $(OUT)/placed.inputs
 	DEF=$(OUT)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(OUT)/picture.log 2>&1 \
 	  || { tail -n 20 $(OUT)/picture.log; exit 1; }
 
+$(OUT)/routed.inputs: $(OUT)/6_final.def FORCE
+	$(call inputs,$< flow/lib/picture.tcl,)
+
+$(OUT)/routed.png: $(OUT)/routed.inputs
+	DEF=$(OUT)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(OUT)/routed-picture.log 2>&1 \
+	  || { tail -n 20 $(OUT)/routed-picture.log; exit 1; }
+
 CHECK_DEF ?= $(OUT)/3_place.def
 check-floorplan: $(OUT)/3_place.odb
 	DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 equiv: $(OUT)/3_place.odb
 	$(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
+
+equiv-final: $(OUT)/6_final.v
+	$(call equiv_check,$(OUT)/6_final.v,$(OUT)/1_synth.stages,$(OUT)/equiv_final)
 
 early: $(OUT)/3_place.odb
 	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_place.def
@@ -121,3 +234,110 @@ xprop:
 
 scan-sim:
 	sh scripts/scan_sim.sh $(BLOCK) $(OUT)/scan $(SCAN_STITCH_LOG) $(SCAN_NETLIST)
+
+# hierarchical checks
+# Flat timing, idle power and the bus plan judge the routed databases of both
+# levels as they stand, and never rebuild them. Until the top is routed they
+# can run on the placed top, with HIER_TOP=build/irf_top/3_place and
+# HIER_ESTIMATE=1, which estimates the top's parasitics from its placement;
+# every figure then says so. Without HIER_ESTIMATE a missing SPEF fails.
+HIER_TOP ?= build/irf_top/6_final
+HIER_PARTITION ?= build/irf_carrier/6_final
+HIER_OUT ?= build/hier
+HIER_ESTIMATE ?= 0
+HIER_PARTITIONS := u_carrier0 u_carrier1 u_carrier2 u_carrier3
+HIER_SDC := constraints/irf_top.sdc
+
+ifeq ($(HIER_ESTIMATE),1)
+HIER_TOP_SPEF := $(HIER_OUT)/top_estimated.spef
+HIER_PARASITICS := estimated
+HIER_ESTIMATE_STEP := $(HIER_TOP_SPEF)
+else
+HIER_TOP_SPEF := $(HIER_TOP).spef
+HIER_PARASITICS := extracted
+HIER_ESTIMATE_STEP :=
+endif
+
+# $(call need,FILES): fails on the first file that is missing
+need = for file in $(1); do [ -f $$file ] || { echo "missing input $$file"; exit 1; }; done
+
+.PHONY: flat-timing idle-power bus-plan
+
+$(HIER_OUT)/top_estimated.spef: FORCE
+	@$(call need,$(HIER_TOP).odb)
+	@mkdir -p $(@D)
+	ESTIMATE_DB=$(HIER_TOP).odb ESTIMATE_SPEF=$@ $(call layout_check,scripts/estimate_parasitics.tcl,$(HIER_OUT)/top_estimated.log) \
+	  || { tail -n 20 $(HIER_OUT)/top_estimated.log; exit 1; }
+	@echo "top parasitics estimated from the placement of $(HIER_TOP).odb"
+
+# flat timing
+# Each level is extracted once with the kit's nominal rules. The slow corner
+# takes capacitance 12% above them and the fast corner 12% below, the spread
+# of the kit's max and min rule sets, as sign-off does.
+FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+
+flat-timing: export SDC := $(HIER_SDC)
+flat-timing: export FLAT_TOP_NETLIST := $(HIER_TOP).v
+flat-timing: export FLAT_TOP_SPEF := $(HIER_TOP_SPEF)
+flat-timing: export FLAT_PARASITICS := $(HIER_PARASITICS)
+flat-timing: export FLAT_PARTITION_NETLIST := $(HIER_PARTITION).v
+flat-timing: export FLAT_PARTITION_SPEF := $(HIER_PARTITION).spef
+flat-timing: export FLAT_PARTITIONS := $(HIER_PARTITIONS)
+flat-timing: export FLAT_SRAM_LIB_SLOW := $(SRAM_LIB_SLOW)
+flat-timing: export FLAT_SRAM_LIB_FAST := $(SRAM_LIB_FAST)
+flat-timing: export FLAT_RC_SLOW := 1.12
+flat-timing: export FLAT_RC_FAST := 0.88
+flat-timing: export FLAT_WORK := $(HIER_OUT)/flat_timing
+flat-timing: $(HIER_ESTIMATE_STEP)
+	@$(call need,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF))
+	@mkdir -p $(FLAT_WORK)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  log=$(FLAT_WORK)/$$run.log; \
+	  SIGNOFF_MODE=$${run%.*} FLAT_CORNER=$${run#*.} FLAT_REPORT=$(FLAT_WORK)/$$run.rpt \
+	    $(call layout_check,scripts/flat_timing.tcl,$$log) || failed=1; \
+	  grep -E '^(flat|  )' $$log || tail -n 20 $$log; \
+	done; exit $$failed
+
+# idle power
+# The requirement holds standard-cell power with no sweep active to 15% of
+# the sustained run's. The activity must cover 90% of the pins.
+idle-power: export SDC := $(HIER_SDC)
+idle-power: export POWER_DIR := $(HIER_OUT)/idle_power
+idle-power: export POWER_TOP_NETLIST := $(HIER_TOP).v
+idle-power: export POWER_TOP_SPEF := $(HIER_TOP_SPEF)
+idle-power: export POWER_PARASITICS := $(HIER_PARASITICS)
+idle-power: export POWER_PARTITION_NETLIST := $(HIER_PARTITION).v
+idle-power: export POWER_PARTITION_SPEF := $(HIER_PARTITION).spef
+idle-power: export POWER_PARTITIONS := $(HIER_PARTITIONS)
+idle-power: export POWER_SRAM_LIB_TYP := $(SRAM_LIB_TYP)
+idle-power: export POWER_SCOPE := irf_tb dut
+idle-power: export POWER_IDLE_LIMIT := 0.15
+idle-power: export POWER_ANNOTATED_MIN := 0.90
+idle-power: $(HIER_ESTIMATE_STEP)
+	@$(call need,$(POWER_TOP_NETLIST) $(POWER_TOP_SPEF) $(POWER_PARTITION_NETLIST) $(POWER_PARTITION_SPEF))
+	@sh scripts/idle_power.sh $(POWER_DIR) $(POWER_TOP_NETLIST) $(POWER_PARTITION_NETLIST)
+	@status=0; $(call layout_check,scripts/idle_power.tcl,$(POWER_DIR)/power.log) || status=1; \
+	  grep '^idle power' $(POWER_DIR)/power.log || tail -n 20 $(POWER_DIR)/power.log; exit $$status
+
+# bus plan
+# The netlist step traces the partition's feedthrough registers, and the
+# layout step reads the top's wires and writes the document.
+BUS_PLAN_DOC ?= doc/bus_plan.rst
+
+bus-plan: export BUS_PLAN_DIR := $(HIER_OUT)/bus_plan
+bus-plan: export BUS_PLAN_PARTITIONS := $(HIER_PARTITIONS)
+bus-plan: export BUS_PLAN_TOP_DEF := $(HIER_TOP).def
+bus-plan: export BUS_PLAN_PARTITION_LEF := $(HIER_PARTITION).lef
+bus-plan: export BUS_PLAN_PARTITION_NETLIST := $(HIER_PARTITION).v
+bus-plan: export BUS_PLAN_SPEC := doc/specification.rst
+bus-plan: export BUS_PLAN_LIBS := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
+bus-plan: export BUS_PLAN_DOC := $(BUS_PLAN_DOC)
+bus-plan:
+	@$(call need,$(BUS_PLAN_TOP_DEF) $(BUS_PLAN_PARTITION_LEF) $(BUS_PLAN_PARTITION_NETLIST))
+	@mkdir -p $(BUS_PLAN_DIR)
+	@BUS_PLAN_STEP=netlist BUS_PLAN_INPUTS="$(BUS_PLAN_PARTITION_NETLIST) $(BUS_PLAN_LIBS)" \
+	  $(call layout_check,scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/netlist.log) \
+	  || { grep '^bus plan' $(BUS_PLAN_DIR)/netlist.log || tail -n 20 $(BUS_PLAN_DIR)/netlist.log; exit 1; }
+	@status=0; BUS_PLAN_STEP=layout BUS_PLAN_INPUTS="$(BUS_PLAN_TOP_DEF) $(BUS_PLAN_PARTITION_LEF) $(BUS_PLAN_SPEC)" \
+	  $(call layout_check,scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/layout.log) || status=1; \
+	  grep '^bus plan' $(BUS_PLAN_DIR)/layout.log || tail -n 20 $(BUS_PLAN_DIR)/layout.log; exit $$status

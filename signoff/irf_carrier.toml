@@ -37,3 +37,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# In test_mode the pin bypasses the synchronizer, which the case analysis of
+# func holds off.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.stage1", "u_reset.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset"

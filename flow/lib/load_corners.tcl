@@ -1,0 +1,50 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set block_name $::env(BLOCK)
+set_thread_count $::env(THREADS)
+source [file join $flow_dir $block_name setup.tcl]
+read_db $::env(STAGE_IN)
+proc run_hook {name} {
+  if {[info exists ::env(LAYOUT_HOOKS)]} {
+    set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
+# corners
+set corners $::env(CORNERS)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set key [string toupper $corner]
+  foreach lib [list $::env(CELL_LIB_$key) {*}$::env(MACRO_LIB_$key)] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
+}
+
+# constraints
+# Once the tree stands, the port budgets count from the registers' mean clock
+# arrival, which the SDC finds only with this flag set.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+set_dont_use $layout_dont_use
+run_hook session
+
+proc save_stage {base} {
+  write_def $base.def
+  write_verilog $base.v
+  file copy -force $::env(SDC) $base.sdc
+  write_db $base.odb
+}
