@@ -58,7 +58,8 @@
   "spec": "doc/specification.rst",
   "model": "model/irf_model.sv",
   "macros": [
-    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist",
+    "irf_carrier"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
