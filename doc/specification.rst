@@ -165,7 +165,9 @@ After reset each partition writes zero history and tag 0 into all 2,048
 addresses of both banks, which takes 2,048 cycles. The sweep counter starts
 at 0 and the limit at 0, so every bin of the first sweep is stale. The top
 holds ``out_ready`` low and ignores input beats until 2,056 cycles after
-its own reset release, which covers the partitions' initialization.
+its own reset release, which covers the partitions' initialization. With
+the two synchronizer stages, ``out_ready`` is first seen high 2,058 cycles
+after the first rising edge of ``clk_video`` at which ``rst_n`` is high.
 
 East end
 --------
