@@ -30,3 +30,14 @@ had them. Area is the placed standard-cell area.
      - not routed
      - 138,974
      - ``001-carrier-placement.rst``
+   * - 2
+     - 4809f63
+     - ``irf_carrier``
+     - sign-off (full)
+     - +1.743
+     - 0
+     - +0.083
+     - 2 (global route)
+     - 0
+     - 148,207
+     - ``002-carrier-signoff.rst``
