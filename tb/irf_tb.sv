@@ -8,8 +8,7 @@ module irf_tb;
 
   localparam int LATENCY = 19;
   localparam int ERROR_DELAY = 2;
-  localparam int READY_MIN = 2057;
-  localparam int READY_MAX = 2061;
+  localparam int READY_DELAY = 2058;
   localparam int LATENCY_BINS = 64;
   localparam int LATENCY_SEARCH = 64;
   localparam int OBSERVED = 256;
@@ -217,6 +216,7 @@ module irf_tb;
   endfunction
 
   // out_ready stays low from reset until the partitions are initialized, then stays high
+  // the delay runs from the first rising edge with rst_n high to the first sample that sees it high
   function automatic void check_ready();
     if (rst_n !== 1'b1)
       return;
@@ -225,11 +225,12 @@ module irf_tb;
         bench.ready_delay = cycle - release_edge;
         ready_pending = 0;
         ready_expected = 1;
-        if (bench.ready_delay < READY_MIN || bench.ready_delay > READY_MAX)
-          bench.fail($sformatf("out_ready rose %0d cycles after reset release", bench.ready_delay));
+        if (bench.ready_delay != READY_DELAY)
+          bench.fail($sformatf("out_ready rose %0d cycles after reset release, not %0d",
+                               bench.ready_delay, READY_DELAY));
       end else if (out_ready !== 1'b0) begin
         bench.fail($sformatf("out_ready is %b during initialization", out_ready));
-      end else if (cycle - release_edge > READY_MAX) begin
+      end else if (cycle - release_edge >= READY_DELAY) begin
         bench.fail("out_ready did not rise");
         ready_pending = 0;
       end
@@ -249,7 +250,7 @@ module irf_tb;
       bench.fail("watchdog expired");
       finish();
     end
-    if (judging && !ready_expected && !ready_pending && !reset_low && cycle > release_edge + READY_MAX + 8) begin
+    if (judging && !ready_expected && !ready_pending && !reset_low && cycle > release_edge + READY_DELAY + 8) begin
       bench.fail("out_ready never rose");
       finish();
     end

@@ -706,6 +706,8 @@ package irf_tests;
       int        tail;
       int        after_tail;
       int        no_first;
+      int        skipped;
+      int        after_skip;
       longint    trigger;
 
       watchdog_cycles = 40000;
@@ -751,6 +753,18 @@ package irf_tests;
       sweep(1024, 1024, order, offsets);
       sweep(1024, 1024, order, offsets);
       sweep(1024, 1024, order, offsets);
+
+      // bins 2 to 9 missing for exactly 128 sweeps in a row, below the limit of 16, are stale, because the
+      // 8-bit tag aliases only after 256
+      sweep(512, 16, order, offsets_of(0, 0, 0, 0));
+      repeat (128) begin
+        sweep(512, 16, order, offsets_of(0, 0, 0, 0));
+        for (longint beat = next_beat + 2; beat < next_beat + 10; beat++)
+          plan_invalid(beat);
+      end
+      skipped = last_sweep;
+      sweep(512, 512, order, offsets_of(0, 0, 0, 0));
+      after_skip = last_sweep;
       drain();
 
       expect_missing_one(holes, 2, 0, 0, 1, "bin 0 of carrier 2");
@@ -766,6 +780,11 @@ package irf_tests;
       end
       expect_fresh_one(after_tail, 0, 0, 1013, 1014 - count_range(missing_of(after_tail, 0), 0, 1013), "missing tail");
       expect_fresh_one(after_tail, 0, 1014, 1023, 0, "missing tail");
+      for (int c = 0; c < 4; c++) begin
+        expect_missing_one(skipped, c, 0, 15, 8, "bins missing for 128 sweeps");
+        expect_fresh_one(after_skip, c, 0, 15, 8, "bins missing for 128 sweeps");
+        expect_fresh_one(after_skip, c, 2, 9, 0, "bins missing for 128 sweeps");
+      end
       expect_tallies();
     endtask
 
@@ -869,10 +888,15 @@ package irf_tests;
       random_sweep(512, 512);
       sweeps[7] = last_sweep;
 
-      // a write on the trigger beat waits for the next header, one just before a header applies to it
-      plan_packet(next_beat, packet(TYPE_THRESHOLD, 4095));
+      // writes on the trigger beat and the two beats after it wait for the next header, writes just
+      // before a header apply to it
+      plan_packet(next_beat, packet(TYPE_CONTROL, 0));
+      plan_packet(next_beat + 1, packet(TYPE_THRESHOLD, 4095));
+      plan_packet(next_beat + 2, packet(TYPE_RANK, WINDOW));
       random_sweep(512, 512);
       sweeps[8] = last_sweep;
+      plan_packet(next_trigger - 9, packet(TYPE_CONTROL, 1));
+      plan_packet(next_trigger - 8, packet(TYPE_RANK, 1));
       plan_packet(next_trigger - 7, packet(TYPE_THRESHOLD, 0));
       random_sweep(512, 512);
       sweeps[9] = last_sweep;
@@ -928,8 +952,8 @@ package irf_tests;
       expect_replaced(sweeps[6], 0, "filter disabled");
       expect_fresh(sweeps[7], 0, 511, 512, "history kept while disabled");
       expect_replaced(sweeps[7], 1, "filter enabled again");
-      expect_replaced(sweeps[8], 0, "write on the trigger beat");
-      expect_replaced(sweeps[9], 1, "write before the header");
+      expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
+      expect_replaced(sweeps[9], 1, "writes before the header");
       expect_replaced(sweeps[10], 1, "packets inside a header discarded");
       expect_replaced(sweeps[11], 1, "after stray packets");
       expect_replaced(sweeps[13], 1, "after malformed headers");
