@@ -60,6 +60,7 @@ package irf_tests;
     // tallies the scenarios expect of the model
     int expected_sweeps;
     int expected_errors;
+    int replaced_floor;
 
     // per-sweep results of the model, filled as bins are compared
     bit [4095:0] fresh_map[longint];
@@ -96,6 +97,7 @@ package irf_tests;
       order_state = 32'd1;
       expected_sweeps = 0;
       expected_errors = 0;
+      replaced_floor = 0;
     endfunction
 
     function void setup(string name, int seed);
@@ -446,6 +448,10 @@ package irf_tests;
     endfunction
 
     function void expect_tallies();
+      for (int c = 0; c < 4; c++)
+        if (model.replaced_total[c] < replaced_floor)
+          fail($sformatf("scenario: carrier %0d has %0d replaced samples, fewer than %0d",
+                         c, model.replaced_total[c], replaced_floor));
       if (model.sweeps_accepted != expected_sweeps)
         fail($sformatf("scenario: %0d sweeps accepted, %0d planned", model.sweeps_accepted, expected_sweeps));
       if (expected_errors >= 0 && model.errors_total != expected_errors)
@@ -482,6 +488,7 @@ package irf_tests;
       watchdog_cycles = 60000;
       data_mode = DATA_SCENE;
       interference_permille = 5;
+      replaced_floor = 100;
       measure = 1;
       start_reset(4);
       sweep_at_ready(4096, 4096, random_order(), random_offsets());
@@ -518,6 +525,12 @@ package irf_tests;
       random_sweep(512, 512);
     endtask
 
+    task sweep_with_hole(int spacing);
+      sweep(512, spacing, random_order(), offsets_of(0, 0, 0, 0));
+      for (longint beat = next_beat + 1; beat <= next_beat + 6; beat++)
+        plan_invalid(beat);
+    endtask
+
     task test_standby();
       int alias_sweep;
       int change_sweep;
@@ -532,9 +545,15 @@ package irf_tests;
       next_trigger = next_beat + 6;
 
       // previous sweep number equal to the initialization tag
-      short_sweeps(256);
+      // bins 1 to 6 are missing from reset on, so the alias sweep finds them fresh with the initialization
+      // contents. At rank WINDOW - 1 any history bit that initialization left set changes the output.
+      repeat (255)
+        sweep_with_hole(16);
+      sweep_with_hole(512);
+      plan_packet(next_beat + 100, packet(TYPE_RANK, WINDOW - 1));
       random_sweep(4096, 4096);
       alias_sweep = last_sweep;
+      plan_packet(next_beat + 100, packet(TYPE_RANK, 1));
       random_sweep(4096, 4096);
 
       // range change lasting exactly 256 sweeps
@@ -552,6 +571,9 @@ package irf_tests;
       drain();
 
       expect_fresh(alias_sweep, 0, 511, 512, "alias with the initialization tag");
+      for (int s = alias_sweep - 256; s < alias_sweep; s++)
+        for (int c = 0; c < 4; c++)
+          expect_missing_one(s, c, 1, 6, 6, "initialization contents");
       expect_fresh(alias_sweep, 512, 4095, 0, "alias with the initialization tag");
       expect_fresh(change_sweep, 0, 511, 512, "range change of 256 sweeps");
       expect_fresh(change_sweep, 512, 4095, 0, "range change of 256 sweeps");
@@ -1004,6 +1026,7 @@ package irf_tests;
       power_on(4);
       missing_permille = 6;
       interference_permille = 20;
+      replaced_floor = 2000;
       finish_beat = next_beat + 60000;
       next_trigger = next_beat + between(6, 200);
 
