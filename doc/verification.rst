@@ -1,0 +1,162 @@
+Verification
+============
+
+The testbench ``tb/irf_tb.sv`` drives ``irf_top`` at its ports and compares
+every output in every cycle with the reference model ``model/irf_model.sv``,
+which turns the beat stream into the expected bins and ``out_error``
+pulses. Bin r of a sweep is expected on ``out_*`` in cycle T0 + r + 19.
+Both were written from the specification, apart from the RTL. The
+partitions are tested where they stand, as ``dut.u_carrier0`` to
+``dut.u_carrier3``.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - 12 back-to-back 4,096-bin sweeps with a new slot order and new offsets
+       each sweep. Measures throughput (100%) and latency (19 cycles for
+       every carrier) at the ports. At least 100 replaced samples per
+       carrier.
+   * - ``idle``
+     - 30,000 cycles of noise-level samples with ``in_valid`` high and no
+       headers. Gives the idle activity for power.
+   * - ``standby``
+     - 256 sweeps after reset with bins 1 to 6 missing, then the sweep at
+       the aliasing number, a 256-sweep range change, a 70,000-cycle idle
+       that keeps history, and a standby of 2^20 + 5,000 cycles after which
+       every bin is stale.
+   * - ``early``
+     - Sweeps cut at odd and even lengths with no idle beat, triggers 16
+       beats apart (accepted) and 15 apart (rejected), idle gaps of 1 to
+       129 beats between sweeps.
+   * - ``align``
+     - The first sweep after reset at offset 127, gaps around the buffer
+       depth, offsets 0 and 127 in many mixes, the filter disabled.
+   * - ``missing``
+     - Missing bin 0 on one and on all carriers, holes and bursts, bins
+       above the last missing range kept fresh, a bin missing for 128
+       sweeps in a row.
+   * - ``config``
+     - Writes in mid-sweep, on the trigger beat and just after it,
+       thresholds 0 and 4,095, ranks 0, 12 and 15 rejected, every kind of
+       malformed header and stray packet.
+   * - ``random +seed=1``, ``random +seed=2``
+     - About 60,000 beats each of random lengths, early ends, gaps, missing
+       beats, writes and malformed headers. At least 2,000 replaced samples
+       per carrier.
+   * - ``resets``
+     - 3-cycle resets at power-on, in mid-traffic, on each header word and on
+       the trigger beat, during initialization, a packet on the first beat
+       after release and a header on the first beat with ``out_ready``
+       high. ``out_ready`` must rise exactly 2,058 cycles after release.
+
+All ten runs take about 30 s in the simulator that the sign-off uses, of
+which the standby run takes about 20 s.
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``make xprop``
+     - four-state simulation from an unknown state: no control output of the
+       top or the partitions is unknown after a 3-cycle reset, with the
+       partitions as RTL and as the placed netlist
+   * - ``make scan-sim``
+     - every scan chain of the stitched netlist traced and a pattern shifted
+       through it at 25 MHz
+   * - ``make check-floorplan``
+     - utilization as the specification defines it, keep-outs, pin sides
+       and layers, macro orientation, chains and routing layers of the
+       partition, and channels, pins, partition order and TopMetal2 spacing
+       of the top
+   * - ``make flat-timing``
+     - both levels linked flat with their extracted parasitics, both modes,
+       slow and fast corners, and the skew between facing boundary registers
+   * - ``make idle-power``
+     - standard-cell power of the idle window over the sustained window on
+       the final netlists
+   * - ``make bus-plan``
+     - each crossing bus's width, layers, pins and register count, written
+       to ``bus_plan.rst``
+
+Each of these was seen to fail on a damaged input: a removed reset, a cut or
+crossed chain, a scan enable tied low, a wrong outline, a mirrored macro, a
+pin on the wrong layer, close TopMetal2 lines, a slowed clock branch, a
+sweep inside the idle window and a bypassed feedthrough register.
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check passes at both levels (``irf_carrier`` 26 of 30
+and 17 of 20, ``irf_top`` 27 of 30 and 19 of 20). The survivors below were
+each analysed and change nothing at the ports for any legal input. Only the
+two marked as proved were checked formally. The rest rest on reasoning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - reset synchronizer stage 2 of a partition never reset
+     - The partition's reset starts at its first clock edge after
+       ``rst_n`` falls instead of at once. That edge comes within a cycle,
+       since reset keeps the partition clock running, and its outputs go
+       only to logic that is in reset.
+   * - ``packet_valid`` never reset
+     - It loads 0 at the first edge of every reset and stays 0 until
+       release. Proved by k-induction while the synchronized reset is
+       asserted.
+   * - bit 0 of slot 2's stored offset inverted at the register output
+     - The bit then flips on every edge, and slot 2's offset is always read
+       exactly two edges after its load, when it is right. Proved by
+       k-induction on the decoder.
+   * - a partition counts a bin 0 during initialization
+     - Headers are decoded only after ``out_ready``, which comes after every
+       partition's initialization has ended.
+   * - ``forward_first[2]`` stuck at 1
+     - It drives only ``res_out_first[3]``, which no partition forwards and
+       the top leaves open, because ``out_first`` comes from the top's own
+       sweep record.
+   * - a partition's reset synchronizer bypassed
+     - Only the release moves, two cycles earlier, while the top is still
+       in reset, and initialization still ends before ``out_ready``.
+   * - ``index_read`` never reset
+     - Every bin 0 carries ``first`` and sets the index, and no bank access
+       happens before it.
+   * - bit 6 of the initialization address inverted
+     - The counter visits the same 2,048 addresses in another order and ends
+       in the same cycle.
+   * - sweep threshold or enable loaded on the wrong condition
+     - The top changes the configuration chain only when bin 0 leaves the
+       crossbar, so the registered copy holds the same value.
+   * - bank 0 enabled in every cycle
+     - The extra accesses are reads whose data no stage takes, so only power
+       changes.
+
+Known weaknesses
+----------------
+
+- The partition's holding-register assertions fire in a four-state run if
+  the clock runs before ``rst_n`` is first asserted, because their
+  ``disable iff`` sees an unknown reset. Every bench asserts reset before
+  the first edge.
+- The four-state check finds unknown outputs, not every missing reset: a
+  register whose input is already known while the clock runs in reset is
+  cleared whether or not it has a reset.
+- A bin skipped for 256 sweeps in a row aliases, as the specification
+  states. No run covers it.
+- The case of a standby clear and a header in the same cycle is not
+  reached by any run, since the bench keeps triggers 64 cycles away from
+  the standby boundary.
+- Scan shift is simulated with zero delay, so it shows the chains' order
+  and connectivity, not their hold timing, which the shift mode's timing
+  covers.
