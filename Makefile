@@ -26,11 +26,27 @@ MACRO_LIB_SLOW_irf_carrier := $(SRAM_LIB_SLOW)
 MACRO_LIB_TYP_irf_carrier := $(SRAM_LIB_TYP)
 MACRO_LIB_FAST_irf_carrier := $(SRAM_LIB_FAST)
 MACRO_GDS_irf_carrier := $(SRAM_GDS)
+
+# The top reads the partition's abstract and timing views in place of its
+# RTL. Synthesis takes those of the placed partition, which CI builds in
+# minutes, and the layout those of the routed one. The equivalence checker
+# refuses paths through a link, so the views go by their real path.
+PARTITION_DIR := $(shell readlink -m build/irf_carrier)
+PLACED_VIEWS_irf_top := $(addprefix $(PARTITION_DIR)/3_place,.lef _slow.lib _typ.lib _fast.lib)
+SYNTH_MACRO_LEF_irf_top := $(PARTITION_DIR)/3_place.lef
+SYNTH_MACRO_LIB_irf_top := $(PARTITION_DIR)/3_place_slow.lib
+MACRO_LEF_irf_top := $(PARTITION_DIR)/6_final.lef
+MACRO_LIB_SLOW_irf_top := $(PARTITION_DIR)/6_final_slow.lib
+MACRO_LIB_TYP_irf_top := $(PARTITION_DIR)/6_final_typ.lib
+MACRO_LIB_FAST_irf_top := $(PARTITION_DIR)/6_final_fast.lib
+MACRO_GDS_irf_top := $(PARTITION_DIR)/6_final.gds
 export MACRO_LEF := $(MACRO_LEF_$(BLOCK))
 export MACRO_LIB_SLOW := $(MACRO_LIB_SLOW_$(BLOCK))
 export MACRO_LIB_TYP := $(MACRO_LIB_TYP_$(BLOCK))
 export MACRO_LIB_FAST := $(MACRO_LIB_FAST_$(BLOCK))
 MACRO_GDS := $(MACRO_GDS_$(BLOCK))
+SYNTH_MACRO_LEF := $(or $(SYNTH_MACRO_LEF_$(BLOCK)),$(MACRO_LEF))
+SYNTH_MACRO_LIB := $(or $(SYNTH_MACRO_LIB_$(BLOCK)),$(MACRO_LIB_SLOW))
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(BLOCK).json)
 export SDC := constraints/$(BLOCK).sdc
 
@@ -39,7 +55,22 @@ include tools/tools.mk
 OUT := build/$(BLOCK)
 FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(PLATFORM_DIR)/setRC.tcl
+SYNTH_KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(SYNTH_MACRO_LEF) $(SYNTH_MACRO_LIB) $(PLATFORM_DIR)/setRC.tcl
 TOOL_FILES := tools/tools.mk
+
+# the partition's views, made by its own flow
+ifeq ($(BLOCK),irf_top)
+PARTITION_VIEWS := $(PLACED_VIEWS_irf_top) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_TYP) $(MACRO_LIB_FAST) \
+  $(MACRO_GDS)
+$(PARTITION_VIEWS): FORCE
+	$(MAKE) BLOCK=irf_carrier build/irf_carrier/$(notdir $@)
+
+$(addprefix $(OUT)/,2_floorplan.inputs 3_place.inputs 3_place.func.inputs 3_place.shift.inputs): \
+  $(MACRO_LEF) $(MACRO_LIB_SLOW)
+$(addprefix $(OUT)/,4_cts.inputs 5_1_grt.inputs 5_2_route.inputs 5_3_fill.inputs 6_final.inputs): \
+  $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_FAST)
+$(OUT)/6_final.gds.inputs: $(MACRO_LEF) $(MACRO_GDS)
+endif
 
 .PHONY: all synth floorplan place timing picture check-floorplan equiv early ci-place clean FORCE
 .PHONY: cts grt route fill final gds netlist spef lef liberty views routed-picture equiv-final
@@ -63,8 +94,8 @@ define inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-$(OUT)/1_synth.inputs: FORCE
-	$(call inputs,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES) $(KIT_FILES),$(SYNTH_VERSION))
+$(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) FORCE
+	$(call inputs,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES) $(SYNTH_KIT_FILES),$(SYNTH_VERSION))
 
 $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
 	$(call inputs,$< $(SDC) $(FLOW_SCRIPTS) $(TOOL_FILES) $(KIT_FILES),$(LAYOUT_VERSION))
@@ -73,7 +104,7 @@ $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 	$(call inputs,$< $(SDC) $(FLOW_SCRIPTS) $(TOOL_FILES) $(KIT_FILES),$(LAYOUT_VERSION))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
-	$(call synth_stage,$(OUT)/1_synth)
+	MACRO_LEF='$(SYNTH_MACRO_LEF)' MACRO_LIB_SLOW='$(SYNTH_MACRO_LIB)' $(call synth_stage,$(OUT)/1_synth)
 
 $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.inputs
 	$(call layout_stage,flow/lib/floorplan.tcl,$(OUT)/1_synth.v,$(OUT)/2_floorplan)
@@ -129,6 +160,9 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
 	CORNERS='slow fast' $(call layout_stage,flow/lib/grt.tcl,$(OUT)/4_cts.odb,$(OUT)/5_1_grt)
 
+# The top's router runs on eight threads, every other step on THREADS.
+ROUTE_THREADS_irf_top := 8
+$(OUT)/5_2_route.odb: private THREADS := $(or $(ROUTE_THREADS_$(BLOCK)),$(THREADS))
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
 	CORNERS='slow fast' $(call layout_stage,flow/lib/route.tcl,$(OUT)/5_1_grt.odb,$(OUT)/5_2_route)
 
@@ -143,7 +177,7 @@ $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef: $(OUT)/6_final.odb
 # GDS
 # KLayout finds the LEF files relative to the DEF's folder, so the
 # technology file is written there. IHP's SRAM views hold empty cells, and
-# the DEF's placement blockages have no layer in the stream.
+# the DEF's blockages, obstructions and regions have no layer in the stream.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(OUT)/6_final.gds.inputs: $(OUT)/6_final.def FORCE
@@ -157,13 +191,14 @@ $(OUT)/6_final.gds: $(OUT)/6_final.gds.inputs
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/6_final.gds.log 2>&1 \
 	  || { tail -n 20 $(OUT)/6_final.gds.log; exit 1; }
-	! grep -E '^(\[ERROR\]|Warning)' $(OUT)/6_final.gds.log | grep -v "purpose 'BLOCKAGE'"
+	! grep -E '^(\[ERROR\]|Warning)' $(OUT)/6_final.gds.log | grep -v -E "purpose '(BLOCKAGE|BLK|REGION)'"
 
 # partition views
 # Each Liberty view comes from a session with its corner alone, and from
 # constraints without the input driving cell, which the model would
-# otherwise count into every arc.
-$(OUT)/6_final.views.sdc: $(SDC)
+# otherwise count into every arc. The placed block's views have ideal clocks
+# and estimated wires, and serve the top's synthesis.
+$(OUT)/%.views.sdc: $(SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 $(OUT)/6_final_%.inputs: $(OUT)/6_final.odb $(OUT)/6_final.views.sdc FORCE
@@ -173,11 +208,17 @@ $(OUT)/6_final_%.lib: $(OUT)/6_final_%.inputs
 	SDC=$(OUT)/6_final.views.sdc CORNERS=$* VIEW_SPEF=$(OUT)/6_final.spef \
 	  $(call layout_stage,flow/lib/views.tcl,$(OUT)/6_final.odb,$(OUT)/6_final_$*)
 
-$(OUT)/6_final.lef.inputs: $(OUT)/6_final.odb FORCE
+$(OUT)/3_place_%.inputs: $(OUT)/3_place.odb $(OUT)/3_place.views.sdc FORCE
+	$(call inputs,$(OUT)/3_place.odb $(OUT)/3_place.views.sdc $(LATE_FILES) $(CELL_LIB_TYP) $(MACRO_LIB_TYP),$(LAYOUT_VERSION))
+
+$(OUT)/3_place_%.lib: $(OUT)/3_place_%.inputs
+	SDC=$(OUT)/3_place.views.sdc CORNERS=$* $(call layout_stage,flow/lib/views.tcl,$(OUT)/3_place.odb,$(OUT)/3_place_$*)
+
+$(OUT)/3_place.lef.inputs $(OUT)/6_final.lef.inputs: $(OUT)/%.lef.inputs: $(OUT)/%.odb FORCE
 	$(call inputs,$< flow/lib/abstract.tcl $(TOOL_FILES),$(LAYOUT_VERSION))
 
-$(OUT)/6_final.lef: $(OUT)/6_final.lef.inputs
-	ABSTRACT_LEF=$@ $(call layout_stage,flow/lib/abstract.tcl,$(OUT)/6_final.odb,$(OUT)/6_final_lef)
+$(OUT)/3_place.lef $(OUT)/6_final.lef: $(OUT)/%.lef: $(OUT)/%.lef.inputs
+	ABSTRACT_LEF=$@ $(call layout_stage,flow/lib/abstract.tcl,$(OUT)/$*.odb,$(OUT)/$*_lef)
 
 # pictures and checks on the placed DEF, in the open tools
 $(OUT)/placed.inputs: $(OUT)/3_place.def FORCE
@@ -195,8 +236,10 @@ $(OUT)/routed.png: $(OUT)/routed.inputs
 	  || { tail -n 20 $(OUT)/routed-picture.log; exit 1; }
 
 CHECK_DEF ?= $(OUT)/3_place.def
+CHECK_SCRIPT_irf_top := scripts/check_top_floorplan.tcl
+CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
 check-floorplan: $(OUT)/3_place.odb
-	DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
 
 equiv: $(OUT)/3_place.odb
 	$(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
@@ -204,8 +247,12 @@ equiv: $(OUT)/3_place.odb
 equiv-final: $(OUT)/6_final.v
 	$(call equiv_check,$(OUT)/6_final.v,$(OUT)/1_synth.stages,$(OUT)/equiv_final)
 
-early: $(OUT)/3_place.odb
-	signoff run signoff/$(BLOCK).toml --early $(OUT)/3_place.def
+# CI places the partition alone, so the top is judged on its synthesized
+# netlist, with the placed partition's views.
+EARLY_IN_irf_top := $(OUT)/1_synth.v
+EARLY_VARS_irf_top := -D views=build/irf_carrier/3_place
+early: $(or $(EARLY_IN_$(BLOCK)),$(OUT)/3_place.def) $(PLACED_VIEWS_$(BLOCK))
+	signoff run signoff/$(BLOCK).toml --early $< $(EARLY_VARS_$(BLOCK))
 
 ci-place:
 	$(MAKE) BLOCK=irf_carrier place timing check-floorplan equiv
@@ -237,10 +284,10 @@ scan-sim:
 
 # hierarchical checks
 # Flat timing, idle power and the bus plan judge the routed databases of both
-# levels as they stand, and never rebuild them. Until the top is routed they
-# can run on the placed top, with HIER_TOP=build/irf_top/3_place and
-# HIER_ESTIMATE=1, which estimates the top's parasitics from its placement;
-# every figure then says so. Without HIER_ESTIMATE a missing SPEF fails.
+# levels as they stand, and never rebuild them. A missing routed input fails.
+# Until the top is routed, HIER_TOP=build/irf_top/3_place HIER_ESTIMATE=1
+# runs them on the placed top with parasitics estimated from its placement,
+# and every figure that rests on them says so.
 HIER_TOP ?= build/irf_top/6_final
 HIER_PARTITION ?= build/irf_carrier/6_final
 HIER_OUT ?= build/hier
@@ -259,14 +306,14 @@ HIER_ESTIMATE_STEP :=
 endif
 
 # $(call need,FILES): fails on the first file that is missing
-need = for file in $(1); do [ -f $$file ] || { echo "missing input $$file"; exit 1; }; done
+need = for file in $(1); do [ -f $$file ] || { echo "$@: FAIL, missing input $$file"; exit 1; }; done
 
 .PHONY: flat-timing idle-power bus-plan
 
 $(HIER_OUT)/top_estimated.spef: FORCE
 	@$(call need,$(HIER_TOP).odb)
 	@mkdir -p $(@D)
-	ESTIMATE_DB=$(HIER_TOP).odb ESTIMATE_SPEF=$@ $(call layout_check,scripts/estimate_parasitics.tcl,$(HIER_OUT)/top_estimated.log) \
+	@ESTIMATE_DB=$(HIER_TOP).odb ESTIMATE_SPEF=$@ $(call layout_check,scripts/estimate_parasitics.tcl,$(HIER_OUT)/top_estimated.log) \
 	  || { tail -n 20 $(HIER_OUT)/top_estimated.log; exit 1; }
 	@echo "top parasitics estimated from the placement of $(HIER_TOP).odb"
 

@@ -67,3 +67,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
+
+# In test_mode the pin bypasses the synchronizer, which the case analysis of
+# func holds off.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_carrier*.rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-stage synchronizer u_reset, which the partition's sign-off judges"

@@ -13,9 +13,7 @@ set clock_max_skew 0.1
 # clock pin. The tree builder takes that pin as a sink whose insertion delay
 # is the partition view's clock tree path, so the top's registers are
 # balanced against the partitions' registers and not against their pins.
-# Hold across a boundary has about 130 ps at the fast corner with no skew,
-# so the registers that face a partition (the crossbar and the combiner's
-# capture stage) must be clocked well within that of its port registers.
+# The registers that face a partition (the crossbar, the configuration and
+# the combiner's capture stage) are reported against it at every stage.
 set clock_partition_pins {u_carrier*/clk_video}
-set clock_boundary_registers {u_crossbar.* u_combiner.value_captured* u_combiner.valid_captured*}
-set clock_boundary_skew 0.05
+set clock_boundary_registers {u_crossbar.* u_config_registers.* u_standby_timer.* u_combiner.value_captured* u_combiner.valid_captured*}

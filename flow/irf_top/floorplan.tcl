@@ -25,6 +25,16 @@ set period [expr {$partition_width + $channel}]
 set width [expr {$west + 4 * $partition_width + 3 * $channel + $east}]
 set height [expr {$south + $partition_height}]
 initialize_floorplan -site $site -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+
+# The rows along the south and north edges go, so that no rail or strap of
+# the grid reaches past the die.
+set top_row [expr {round(($height - $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y == 0 || $y == $top_row} {
+    odb::dbRow_destroy $row
+  }
+}
 source [file join $flow_dir lib tracks.tcl]
 set_routing_layers -signal $routing_layers
 

@@ -4,8 +4,8 @@ source [file join $flow_dir $block_name floorplan.tcl]
 foreach port $tie_ports {
   repair_tie_fanout -separation 2.0 $port
 }
-source [file join $flow_dir lib scan_swap.tcl]
-source [file join $flow_dir lib pdn.tcl]
+source [flow_script scan_swap.tcl]
+source [flow_script pdn.tcl]
 
 source [file join $flow_dir lib checks.tcl]
 save_stage $::env(STAGE_OUT)

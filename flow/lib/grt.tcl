@@ -28,6 +28,86 @@ foreach bterm [$block getBTerms] {
   incr diodes
 }
 puts "input diodes: $diodes"
+
+# partition diodes
+# A partition's abstract carries no antenna areas, so a diode stands just
+# outside each of its input pins and beside each gate that it drives. An
+# input on a tie cell needs none, since the tie's output is diffusion. A
+# diode that lands in a fenced region joins that region's group.
+if {[info exists route_block_diodes]} {
+  proc fence_group {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+      if {[$region getRegionType] ne "EXCLUSIVE"} {
+        continue
+      }
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          return [lindex [$region getGroups] 0]
+        }
+      }
+    }
+    return NULL
+  }
+  proc place_diode {name net x y} {
+    set diode [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm $::route_diode_pin] connect $net
+    set group [fence_group $x $y]
+    if {$group ne "NULL"} {
+      $group addInst $diode
+    }
+  }
+  set offset [expr {round($route_block_diode_offset * [$block getDbUnitsPerMicron])}]
+  set block_diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $route_block_diodes} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set tied 0
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+        if {$tied} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        if {[$pin yMin] <= [$box yMin]} {
+          set y [expr {[$box yMin] - $offset}]
+        } elseif {[$pin xMin] <= [$box xMin]} {
+          set x [expr {[$box xMin] - $offset}]
+        } elseif {[$pin xMax] >= [$box xMax]} {
+          set x [expr {[$box xMax] + $offset}]
+        } else {
+          set y [expr {[$box yMax] + $offset}]
+        }
+        place_diode block_diode_$block_diodes $net $x $y
+        incr block_diodes
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          if {![$load isInputSignal] || [[$load_inst getMaster] isBlock]} {
+            continue
+          }
+          place_diode block_diode_$block_diodes $net {*}[$load_inst getLocation]
+          incr block_diodes
+        }
+      }
+    }
+  }
+  puts "partition diodes: $block_diodes"
+}
 global_connect
 detailed_placement
 
@@ -43,12 +123,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on global routes
-set sram_clock_pins [get_pins -hierarchical $clock_sram_pins]
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-set_clock_uncertainty -hold $eco_sram_hold_uncertainty $sram_clock_pins
-repair_timing -hold -hold_margin $eco_hold_margin
-unset_clock_uncertainty -hold $sram_clock_pins
+source [file join $flow_dir lib repair.tcl]
 detailed_placement
 global_route -end_incremental
 

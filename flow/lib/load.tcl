@@ -3,6 +3,15 @@ set block_name $::env(BLOCK)
 set_thread_count $::env(THREADS)
 source [file join $flow_dir $block_name setup.tcl]
 
+# A block's own script of a name takes the place of the library's.
+proc flow_script {name} {
+  set own [file join $::flow_dir $::block_name $name]
+  if {[file exists $own]} {
+    return $own
+  }
+  return [file join $::flow_dir lib $name]
+}
+
 # design
 if {[file extension $::env(STAGE_IN)] eq ".v"} {
   read_lef $::env(TECH_LEF)

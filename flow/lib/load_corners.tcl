@@ -3,6 +3,16 @@ set block_name $::env(BLOCK)
 set_thread_count $::env(THREADS)
 source [file join $flow_dir $block_name setup.tcl]
 read_db $::env(STAGE_IN)
+
+# A block's own script of a name takes the place of the library's.
+proc flow_script {name} {
+  set own [file join $::flow_dir $::block_name $name]
+  if {[file exists $own]} {
+    return $own
+  }
+  return [file join $::flow_dir lib $name]
+}
+
 proc run_hook {name} {
   if {[info exists ::env(LAYOUT_HOOKS)]} {
     set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]

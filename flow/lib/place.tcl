@@ -1,11 +1,17 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 global_placement -timing_driven -density $place_density
-source [file join $flow_dir lib scan_stitch.tcl]
+source [flow_script scan_stitch.tcl]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+
+# A block whose wires cross the die repairs setup here too, keeping the
+# buffers that the slew repair put on those wires.
+if {[info exists place_setup_repair]} {
+  repair_timing -setup {*}$place_setup_repair
+}
 detailed_placement
 check_placement -verbose
 

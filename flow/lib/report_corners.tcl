@@ -32,3 +32,9 @@ close $channel
 report_tns -max -digits 3
 report_tns -min -digits 3
 report_design_area
+
+# a block's own clock report
+set clock_report [file join $flow_dir $block_name clock_report.tcl]
+if {[file exists $clock_report]} {
+  source $clock_report
+}

@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
   }
 
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -28,6 +29,9 @@ foreach inst [$block getInsts] {
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   foreach {pin net} $connections {
     [$scan_inst findITerm $pin] connect $net
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
   }
   incr swapped
 }
