@@ -36,8 +36,10 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
 } else {
-  # test_mode is static and scan_en switches only at the 40 ns of shift, so
-  # in layout both get three functional cycles
+  # test_mode is static, and scan_en changes only between shift cycles of
+  # 40 ns, which is more than three functional cycles (3 x 11.574 =
+  # 34.722 ns). The layout flow therefore gives both three cycles, and the
+  # sign-off modes hold them constant.
   set_multicycle_path -setup 3 -from [get_ports {test_mode scan_en}]
   set_multicycle_path -hold 2 -from [get_ports {test_mode scan_en}]
 }

@@ -30,10 +30,14 @@ foreach bterm [$block getBTerms] {
 puts "input diodes: $diodes"
 
 # partition diodes
-# A partition's abstract carries no antenna areas, so a diode stands just
-# outside each of its input pins and beside each gate that it drives. An
-# input on a tie cell needs none, since the tie's output is diffusion. A
-# diode that lands in a fenced region joins that region's group.
+# The top's checker sees a partition's own input diodes only through the
+# abstract's antenna areas, and the kit's deck may not count them, so a
+# diode stands just outside each partition input that the top drives and
+# beside each top gate that a partition drives. An input on a tie cell needs
+# none, since the tie's output is diffusion, and a net from one partition to
+# the next needs none, since both ends carry the partitions' own diodes and
+# a diode there would break the straight crossing of the channel. A diode
+# that lands in a fenced region joins that region's group.
 if {[info exists route_block_diodes]} {
   proc fence_group {x y} {
     foreach region [[ord::get_db_block] getRegions] {
@@ -71,13 +75,17 @@ if {[info exists route_block_diodes]} {
         continue
       }
       if {[$iterm isInputSignal]} {
-        set tied 0
+        set skip 0
         foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
-            set tied 1
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set driver_master [[$driver getInst] getMaster]
+          if {[string match *tie* [$driver_master getName]] || [$driver_master isBlock]} {
+            set skip 1
           }
         }
-        if {$tied} {
+        if {$skip} {
           continue
         }
         set pin [$iterm getBBox]
