@@ -230,6 +230,17 @@ proc deviation {text} {
   lappend ::failed $text
 }
 
+# pins on a net, antenna diodes aside
+proc signal_pins {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # widths, edges and pin layers
 set widths {}
 dict for {name pin} $pins {
@@ -320,6 +331,28 @@ proc net_layers {net {low ""} {high ""}} {
   return [lsort -unique $layers]
 }
 
+proc spanning_layers {net low high} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set ::routed 0
+    return "not routed"
+  }
+  set layers {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} continue
+    if {[$shape xMin] <= $low && [$shape xMax] >= $high} {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  if {$layers eq ""} {
+    return "no single wire"
+  }
+  return [lsort -unique $layers]
+}
+
 proc instance {name} {
   set found [$::block findInst $name]
   if {$found eq "NULL"} {
@@ -376,11 +409,13 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
     lassign $pair out in
     set bus [dict get $pins $out bus]
     set net [pin_net $west $out]
-    if {$net eq "NULL" || $net ne [pin_net $east $in] || [llength [$net getITerms]] != 2} {
+    if {$net eq "NULL" || $net ne [pin_net $east $in] || [signal_pins $net] != 2} {
       deviation "$west/$out does not run alone to $east/$in"
       continue
     }
-    set layers [net_layers $net $low $high]
+    # the span across the channel must be one wire on the planned layer;
+    # shorter pieces inside the channel are taps to the antenna diodes
+    set layers [spanning_layers $net $low $high]
     if {$layers ne "not routed" && $layers ne [dict get $spec $bus layer]} {
       deviation "$west/$out to $east/$in crosses the channel on [join $layers {, }]"
     }
