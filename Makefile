@@ -388,3 +388,28 @@ bus-plan:
 	@status=0; BUS_PLAN_STEP=layout BUS_PLAN_INPUTS="$(BUS_PLAN_TOP_DEF) $(BUS_PLAN_PARTITION_LEF) $(BUS_PLAN_SPEC)" \
 	  $(call layout_check,scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/layout.log) || status=1; \
 	  grep '^bus plan' $(BUS_PLAN_DIR)/layout.log || tail -n 20 $(BUS_PLAN_DIR)/layout.log; exit $$status
+
+# sign-off of every level
+# Every level is rebuilt to GDS from the sources, then the sign-off command
+# and the project's own checks run on the final databases. All of them run,
+# whatever fails, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+FINAL_SCAN_irf_carrier := build/irf_carrier/6_final.v
+FINAL_SCAN_irf_top := build/irf_top/6_final.v build/irf_carrier/6_final.v
+
+.PHONY: signoff
+signoff:
+	$(MAKE) BLOCK=irf_carrier gds views routed-picture
+	$(MAKE) BLOCK=irf_top gds netlist spef routed-picture
+	@status=0; \
+	for level in irf_carrier irf_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	$(MAKE) BLOCK=irf_carrier check-floorplan || status=1; \
+	$(MAKE) BLOCK=irf_top check-floorplan || status=1; \
+	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
+	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
+	for check in xprop flat-timing idle-power bus-plan; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
