@@ -41,3 +41,25 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,207
      - ``002-carrier-signoff.rst``
+   * - 3
+     - 7d1d230
+     - ``irf_carrier``
+     - sign-off (SIGNOFF PASS)
+     - +1.743
+     - 0
+     - +0.083
+     - 2 (global route)
+     - 0
+     - 148,207
+     - ``003-carrier-signoff-pass.rst``
+   * - 4
+     - 2a635b3
+     - ``irf_top``
+     - sign-off (full)
+     - +4.006
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 668,882
+     - ``004-top-back-end.rst``
