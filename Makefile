@@ -187,6 +187,8 @@ $(OUT)/6_final.gds: $(OUT)/6_final.gds.inputs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(OUT)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
 	  --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+	# the block's own abstracts lie beside the DEF, so only the listed LEFs are read
+	sed -i 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' $(OUT)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/6_final.gds.log 2>&1 \
@@ -238,8 +240,9 @@ $(OUT)/routed.png: $(OUT)/routed.inputs
 CHECK_DEF ?= $(OUT)/3_place.def
 CHECK_SCRIPT_irf_top := scripts/check_top_floorplan.tcl
 CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
+CHECK_STAGE ?= $(if $(findstring 3_place,$(CHECK_DEF)),placed,routed)
 check-floorplan: $(OUT)/3_place.odb
-	DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
+	DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
 
 equiv: $(OUT)/3_place.odb
 	$(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
@@ -405,8 +408,8 @@ signoff:
 	for level in irf_carrier irf_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
-	$(MAKE) BLOCK=irf_carrier check-floorplan || status=1; \
-	$(MAKE) BLOCK=irf_top check-floorplan || status=1; \
+	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
 	for check in xprop flat-timing idle-power bus-plan; do \

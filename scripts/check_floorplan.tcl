@@ -1,6 +1,14 @@
 # targets
+# The window holds the routed partition. Before the clock tree, hold repair
+# and antenna diodes the cells take 6.6% less area (run 2), so a placed
+# database is held to the same window divided by that growth.
 set utilization_low 50.0
 set utilization_high 54.0
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "placed"} {
+  set growth 1.066
+  set utilization_low [expr {round(10 * $utilization_low / $growth) / 10.0}]
+  set utilization_high [expr {round(10 * $utilization_high / $growth) / 10.0}]
+}
 set halo 10.0
 set routing_range Metal1-TopMetal1
 set chain_count 2
@@ -262,13 +270,15 @@ if {$high_shapes} {
 }
 
 # scan chains
-# Each chain is followed from its scan_in port through buffers and scan data
-# pins to its scan_out port.
+# Each chain is followed from its scan_in port through buffers, hold delay
+# cells, inverters and scan data pins to its scan_out port. Repair can put
+# an inverter pair on a chain, so polarity is left to the shift simulation.
 proc is_scan_flop {inst} {
   string match sg13g2_sdf* [[$inst getMaster] getName]
 }
 proc is_buffer {inst} {
-  string match sg13g2_buf_* [[$inst getMaster] getName]
+  set name [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_inv_* $name]}
 }
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {

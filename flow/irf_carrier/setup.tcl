@@ -9,7 +9,7 @@ set routing_layers Metal1-TopMetal1
 # ends on the boundary, where it would become a supply pin.
 set core_sites 3334
 set core_margin 2.4
-set band_rows 44
+set band_rows 47
 set sram_halo 10.0
 set sram_north_west *u_bank0.u_sram_low*
 set sram_north_east *u_bank0.u_sram_high*
