@@ -247,7 +247,7 @@ ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The die is about 7.4 mm by 1.55 mm, with the four partitions in one row
+The die is 7,361.28 um by 1,534.68 um, with the four partitions in one row
 between a west top region and an east top region, above a south strip.
 
 .. list-table::
@@ -257,9 +257,9 @@ between a west top region and an east top region, above a south strip.
      - First size
      - Contents
    * - partition
-     - 1,605.12 um by 1,443.96 um
+     - 1,605.12 um by 1,455.30 um
      - two SRAMs per row, bank 0 north (R0) and bank 1 south (MX), pins
-       facing a logic band of 44 rows (166.32 um) through the middle
+       facing a logic band of 47 rows (177.66 um) through the middle
    * - channel between partitions
      - 30 um (at most 40)
      - crossing buses, tie cells and top power only
@@ -276,18 +276,27 @@ between a west top region and an east top region, above a south strip.
 
 Partition utilization is the standard-cell area (fill, taps and decap
 aside) over the area left to standard cells: the core less the SRAMs, their
-10 um halos and the blocked gap between the two SRAMs of a row. It is held
-to 50 to 54% on the placed partition, aiming at 52%.
+10 um halos and the blocked gap between the two SRAMs of a row. The outline
+is sized for 52% on the routed partition and held to 50 to 54% there.
 
 The partition outline follows from the SRAMs and that target. An SRAM with
 its 10 um halo on the band side is 636.7 um tall, which takes 169 rows of
 3.78 um, so each SRAM row is 638.82 um. The core is 3,334 sites of 0.48 um
 (1,600.32 um): two SRAMs of 784.48 um and a 31.36 um gap made of two halos
 and 11.36 um of blocked space. A 2.4 um margin on the west and east edges
-keeps rails and straps off the outline. The placed partition of run 1 has
-138,974 um2 of standard cells after scan, ties, port buffers and repair. At
-52% that needs 138,974 / (0.52 x 1,600.32 um x 3.78 um) = 44.2 rows, so the
-band has 44 rows and the partition measures 52.2%.
+keeps rails and straps off the outline. The routed partition of run 2 has
+148,207 um2 of standard cells. At 52% that needs
+148,207 / (0.52 x 1,600.32 um x 3.78 um) = 47.1 rows, so the band has 47
+rows, the partition measures 1,605.12 um by 1,455.30 um, and the routed
+partition of run 5 reads 51.8%. The clock tree, hold repair and antenna
+diodes add about 6.6% of cell area after placement, so a placed partition
+reads about 48.8%, and the floorplan check holds a placed database to the
+same window divided by that growth (46.9 to 50.7%).
+
+The top's die follows from the partition: 750.24 um of west top, four
+partitions at a pitch of 1,635.36 um with 30.24 um channels, and 99.84 um
+of east top make 7,361.28 um, and the 79.38 um south strip and the
+partition make 1,534.68 um.
 
 Size
 ----
@@ -363,3 +372,11 @@ partition's supply pins. The top joins them from TopMetal2. TopMetal2 lines
 wider than 5 um keep 5 um apart where they run side by side for over
 50 um. Static IR drop is shared out as 2.0% inside a partition and 1.0% in
 the top.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 0ae475a, from which both levels are laid
+out. The partition outline above was fixed with it. A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is made as an ECO on the frozen layout.
