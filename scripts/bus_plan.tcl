@@ -331,28 +331,6 @@ proc net_layers {net {low ""} {high ""}} {
   return [lsort -unique $layers]
 }
 
-proc spanning_layers {net low high} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    set ::routed 0
-    return "not routed"
-  }
-  set layers {}
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} continue
-    if {[$shape xMin] <= $low && [$shape xMax] >= $high} {
-      lappend layers [[$shape getTechLayer] getName]
-    }
-  }
-  if {$layers eq ""} {
-    return "no single wire"
-  }
-  return [lsort -unique $layers]
-}
-
 proc instance {name} {
   set found [$::block findInst $name]
   if {$found eq "NULL"} {
@@ -413,9 +391,8 @@ foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
       deviation "$west/$out does not run alone to $east/$in"
       continue
     }
-    # the span across the channel must be one wire on the planned layer;
-    # shorter pieces inside the channel are taps to the antenna diodes
-    set layers [spanning_layers $net $low $high]
+    # every piece of wire in the channel must be on the planned layer
+    set layers [net_layers $net $low $high]
     if {$layers ne "not routed" && $layers ne [dict get $spec $bus layer]} {
       deviation "$west/$out to $east/$in crosses the channel on [join $layers {, }]"
     }
