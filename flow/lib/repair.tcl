@@ -1,3 +1,8 @@
+# design rules
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# so slew and load are repaired with 20% to spare.
+repair_design -cap_margin 20 -slew_margin 20
+
 # setup, then hold
 # Where a block has SRAMs, their clock pins carry a wider hold uncertainty
 # during hold repair only.
