@@ -6,16 +6,16 @@ irf_carrier,bench_latency_cycles,19
 irf_carrier,bench_sustained_end_ns,593052
 irf_carrier,bench_sustained_start_ns,71585
 irf_carrier,bench_throughput_pct,100
-irf_carrier,cell_area_um2,148207
-irf_carrier,core_area_um2,266165
-irf_carrier,die_area_um2,2.31773e+06
+irf_carrier,cell_area_um2,148046
+irf_carrier,core_area_um2,284313
+irf_carrier,die_area_um2,2.33593e+06
 irf_carrier,excepted_endpoints,380
 irf_carrier,exceptions,6
-irf_carrier,hold_slack_ns,0.082544
+irf_carrier,hold_slack_ns,0.076588
 irf_carrier,max_delays_ns,5
 irf_carrier,period_ns,11.574
-irf_carrier,power_mw,48.1503
-irf_carrier,setup_slack_ns,1.74283
+irf_carrier,power_mw,48.1226
+irf_carrier,setup_slack_ns,1.74366
 irf_carrier,synth_cells,4410
 irf_carrier,timed_endpoints,6347
-irf_carrier,wire_length_um,624798
+irf_carrier,wire_length_um,610987
