@@ -59,7 +59,29 @@ had them. Area is the placed standard-cell area.
      - +4.006
      - 0
      - +0.035
-     - 0
+     - 19 edges over the adjusted capacity
      - 0
      - 668,882
      - ``004-top-back-end.rst``
+   * - 5
+     - 1e02a47
+     - ``irf_carrier``
+     - sign-off (SIGNOFF PASS)
+     - +1.744
+     - 0
+     - +0.077
+     - 4 edges over the adjusted capacity
+     - 0
+     - 148,046
+     - ``005-outline-and-signoff.rst``
+   * - 5
+     - 1e02a47
+     - ``irf_top``
+     - sign-off (SIGNOFF PASS)
+     - +4.250
+     - 0
+     - +0.016
+     - 54 edges over the adjusted capacity, with free tracks
+     - 0
+     - 667,075
+     - ``005-outline-and-signoff.rst``
