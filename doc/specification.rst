@@ -306,7 +306,7 @@ Size
 
    * - Level
      - Requirement estimate
-     - First synthesis
+     - Synthesis (runs 1 and 4)
      - Main contents
    * - ``irf_carrier``
      - 13,000 cells
@@ -315,7 +315,7 @@ Size
        feedthrough registers
    * - ``irf_top``
      - 12,000 cells
-     - 15,249 cells (7,209 registers, 140 clock gates)
+     - 15,289 cells (7,213 registers, 140 clock gates)
      - alignment buffer and its read multiplexers (about 5,000 cells),
        decoder, combiner
 
@@ -361,7 +361,9 @@ Bus plan
      - Metal4
 
 East slot s of one partition and west slot s of the next share a y
-coordinate, so each crossing is a straight wire across the channel.
+coordinate, so each crossing is a straight wire across the channel. The
+bus plan as built, read from the routed databases of run 5, is in
+``bus_plan.rst``.
 
 Power grid
 ----------
