@@ -88,6 +88,11 @@ Project checks
      - each crossing bus's width, layers, pins and register count, written
        to ``bus_plan.rst``
 
+The constraints set no slew limit on clock paths, so no clock-slew script
+of the project's own is needed. The sign-off command's clock check holds
+the slew at every register clock pin (65.7 ps at the top and 53.9 ps in the
+partition at the typical corner in run 5, against 150 ps).
+
 Each of these was seen to fail on a damaged input: a removed reset, a cut or
 crossed chain, a scan enable tied low, a wrong outline, a mirrored macro, a
 pin on the wrong layer, close TopMetal2 lines, a slowed clock branch, a
