@@ -223,18 +223,43 @@ own, clocked by its gated clock. In ``test_mode`` both synchronizers are
 bypassed to the pin and every clock gate is transparent. During shift the
 SRAMs are disabled.
 
-The minimum low time of ``rst_n`` is 3 cycles. The one gate-enable register
-that drives the four partition gates is set asynchronously by the reset, and the gate's latch
-takes it in the next low phase, so the partition clocks run within one
-cycle. The two stages of each synchronizer are cleared asynchronously. The
-third cycle lets the partitions' pipeline valid registers, which are reset
-asynchronously too, be seen cleared by one full clock before release.
+The minimum low time of ``rst_n`` is 3 cycles. Assertion acts without a
+clock, since every control register and both stages of each synchronizer
+are cleared asynchronously. The length is set by the release. The one
+gate-enable register that drives the four partition gates is set by the
+reset, and each gate's latch takes it in the next low phase, so the
+partition clocks run again within one cycle. Two more edges with
+``rst_n`` low then pass through every synchronizer, so the top and all four
+partitions leave reset on the same edge, which the fixed 2,058-cycle
+``out_ready`` timing relies on. The testbench applies resets of exactly
+3 cycles.
 
 With no sweep active only the clock root, the packet decoder, the write
 side of the alignment buffer and leakage remain. The idle run of the
 testbench streams noise-level samples with ``in_valid`` high and no
 headers, the worse of the two standby cases, and its standard-cell power
 must stay within 15% of the sustained run's.
+
+Timing
+------
+
+The SRAM's clock-to-output is about 9.5 ns at the slow corner with the
+late derate, which leaves little of the 11.574 ns period. Each read-data
+bit is registered next to its pin with no logic in between, and the SRAMs
+are clocked about 0.65 ns ahead of the partition's registers (0.43 ns
+against 1.08 ns of insertion at the slow corner), which also covers the
+hold of their data inputs. This path sets the partition's worst setup
+slack, +1.74 ns in run 5. The rank network is split over two registers, and
+its stages have more than 5 ns to spare.
+
+Every partition crossing is register to register across a 30 um channel.
+The partition's port budgets give the outside 6.0 ns of the period and
+count from the mean clock arrival at the partition's registers. The top's
+tree balances each partition's branch against the insertion delay of its
+Liberty view, because the boundary hold margin is only about 0.13 ns at the
+fast corner with zero skew. Flat timing across both levels with each
+level's extracted parasitics (``make flat-timing``) gave +0.126 ns as the
+least boundary hold slack in run 5.
 
 Scan
 ----
