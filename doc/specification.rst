@@ -228,10 +228,10 @@ clock, since every control register and both stages of each synchronizer
 are cleared asynchronously. The length is set by the release. The one
 gate-enable register that drives the four partition gates is set by the
 reset, and each gate's latch takes it in the next low phase, so the
-partition clocks run again within one cycle. Two more edges with
-``rst_n`` low then pass through every synchronizer, so the top and all four
-partitions leave reset on the same edge, which the fixed 2,058-cycle
-``out_ready`` timing relies on. The testbench applies resets of exactly
+partition clocks run again within one cycle. A low time of 3 cycles leaves
+them running for at least two edges before the release, so the top and all
+four partitions see the same release edges and leave reset together, which
+the fixed 2,058-cycle ``out_ready`` timing relies on. The testbench applies resets of exactly
 3 cycles.
 
 With no sweep active only the clock root, the packet decoder, the write
