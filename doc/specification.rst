@@ -331,23 +331,32 @@ Size
 
    * - Level
      - Requirement estimate
+     - Planned size
+     - Sign-off bound (``cells``)
      - Synthesis (runs 1 and 4)
      - Main contents
    * - ``irf_carrier``
      - 13,000 cells
+     - 4,500 cells
+     - 9,000 cells
      - 4,414 cells (1,356 registers, 4 SRAMs)
      - read-data, write-back and holding registers, rank network, port and
        feedthrough registers
    * - ``irf_top``
      - 12,000 cells
+     - 12,000 cells
+     - 24,000 cells
      - 15,289 cells (7,213 registers, 140 clock gates)
      - alignment buffer and its read multiplexers (about 5,000 cells),
        decoder, combiner
 
 The partition at ``WINDOW`` 11, the largest value allowed, comes to about a
 third of the estimate, because the planned units need no more. Nothing is
-added to reach the estimate. The top exceeds its estimate by the buffer's
-read multiplexers. The all-level count is about 33,000 cells with 16 SRAMs,
+added to reach the estimate. The first synthesis at ``WINDOW`` 11 gave 4,410
+cells, so the partition is planned at 4,500 cells. The top stays planned at
+12,000 cells and exceeds that by the buffer's read multiplexers. Each
+level's sign-off bound is twice its planned size, which leaves headroom for
+synthesis settings. The all-level count is about 33,000 cells with 16 SRAMs,
 against about 64,000 in the requirements.
 
 Partitions route Metal1 to TopMetal1 and the top Metal1 to TopMetal2. No
@@ -404,6 +413,7 @@ RTL freeze
 ----------
 
 The RTL is frozen as of commit 0ae475a, from which both levels are laid
-out. The partition outline above was fixed with it. A later
-change to the RTL needs a reason from a report, a review or a failing test,
+out. The partition outline (1,605.12 x 1,455.30 um) and the die
+(7,361.28 x 1,534.68 um) were fixed with it, and the sign-off limits hold
+each level's die area to them. A later change to the RTL needs a reason from a report, a review or a failing test,
 and is made as an ECO on the frozen layout.

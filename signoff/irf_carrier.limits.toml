@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000
+cells = 9000
 
 [limits]
 ir_drop_pct = 2.0
@@ -20,3 +20,9 @@ name = ["clk_video"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+# outline fixed at RTL freeze: 1,605.12 um by 1,455.30 um
+[[goal]]
+figure = "die_area_um2"
+min = 2335000
+max = 2337000

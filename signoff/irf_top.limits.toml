@@ -50,3 +50,9 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 23
+
+# outline fixed at RTL freeze: 7,361.28 um by 1,534.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 11296000
+max = 11298500
