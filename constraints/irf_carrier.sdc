@@ -31,9 +31,10 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # shift: clock gates open, resets straight from the pin, chains selected
+  # Shift opens the clock gates and takes the resets from the pin. scan_en
+  # is left free, so that its tree and both inputs of every scan flop are
+  # timed against the shift clock, for the shift and the capture cycles.
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # port drivers and loads

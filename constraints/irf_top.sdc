@@ -31,15 +31,16 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # shift opens the clock gates, takes the resets from the pin and selects
-  # the chains
+  # Shift opens the clock gates and takes the resets from the pin. scan_en
+  # is left free, so that its tree and both inputs of every scan flop are
+  # timed against the shift clock, for the shift and the capture cycles.
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   # test_mode is static, and scan_en changes only between shift cycles of
   # 40 ns, which is more than three functional cycles (3 x 11.574 =
-  # 34.722 ns). The layout flow therefore gives both three cycles, and the
-  # sign-off modes hold them constant.
+  # 34.722 ns). The layout flow therefore gives both three cycles. The
+  # shift mode times scan_en against the 40 ns clock itself, and that
+  # sign-off timing is what this exception rests on.
   set_multicycle_path -setup 3 -from [get_ports {test_mode scan_en}]
   set_multicycle_path -hold 2 -from [get_ports {test_mode scan_en}]
 }
