@@ -73,7 +73,7 @@ $(OUT)/6_final.gds.inputs: $(MACRO_LEF) $(MACRO_GDS)
 endif
 
 .PHONY: all synth floorplan place timing picture check-floorplan equiv early ci-place clean FORCE
-.PHONY: cts grt route fill final gds netlist spef lef liberty views routed-picture equiv-final
+.PHONY: cts grt route fill final gds netlist spef lef liberty handoff-sdc views routed-picture equiv-final
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -136,7 +136,8 @@ netlist: $(OUT)/6_final.v
 spef: $(OUT)/6_final.spef
 lef: $(OUT)/6_final.lef
 liberty: $(OUT)/6_final_slow.lib $(OUT)/6_final_typ.lib $(OUT)/6_final_fast.lib
-views: lef liberty netlist spef
+handoff-sdc: $(OUT)/6_final.func.sdc $(OUT)/6_final.shift.sdc
+views: gds lef liberty netlist spef handoff-sdc
 routed-picture: $(OUT)/routed.png
 
 $(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
@@ -215,6 +216,16 @@ $(OUT)/3_place_%.inputs: $(OUT)/3_place.odb $(OUT)/3_place.views.sdc FORCE
 
 $(OUT)/3_place_%.lib: $(OUT)/3_place_%.inputs
 	SDC=$(OUT)/3_place.views.sdc CORNERS=$* $(call layout_stage,flow/lib/views.tcl,$(OUT)/3_place.odb,$(OUT)/3_place_$*)
+
+# hand-off constraints
+# One SDC a mode, with the sign-off helper's port budgets resolved against
+# the finished layout's clock tree.
+$(OUT)/6_final.%.sdc.inputs: $(OUT)/6_final.odb FORCE
+	$(call inputs,$(OUT)/6_final.odb $(OUT)/6_final.spef $(LATE_FILES) flow/lib/handoff_sdc.tcl,$(LAYOUT_VERSION) $*)
+
+$(OUT)/6_final.func.sdc $(OUT)/6_final.shift.sdc: $(OUT)/6_final.%.sdc: $(OUT)/6_final.%.sdc.inputs
+	SIGNOFF_MODE=$* CORNERS=slow VIEW_SPEF=$(OUT)/6_final.spef \
+	  $(call layout_stage,flow/lib/handoff_sdc.tcl,$(OUT)/6_final.odb,$(OUT)/6_final.$*)
 
 $(OUT)/3_place.lef.inputs $(OUT)/6_final.lef.inputs: $(OUT)/%.lef.inputs: $(OUT)/%.odb FORCE
 	$(call inputs,$< flow/lib/abstract.tcl $(TOOL_FILES),$(LAYOUT_VERSION))
@@ -392,6 +403,19 @@ bus-plan:
 	  $(call layout_check,scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/layout.log) || status=1; \
 	  grep '^bus plan' $(BUS_PLAN_DIR)/layout.log || tail -n 20 $(BUS_PLAN_DIR)/layout.log; exit $$status
 
+# strict antennas
+# The kit's deck counts a driver's diffusion for every metal of its net. The
+# strict copy counts it only from the metal that joins it, which shows the
+# nets into and out of the partitions, whose abstracts carry no antenna
+# figures for the top's own checker.
+ANTENNA_GDS ?= build/irf_top/6_final.gds
+ANTENNA_TOP ?= irf_top
+ANTENNA_DIR ?= $(HIER_OUT)/antenna
+
+.PHONY: antenna-strict
+antenna-strict:
+	@THREADS=$(SIGNOFF_CORES) sh scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_DIR)
+
 # sign-off of every level
 # Every level is rebuilt to GDS from the sources, then the sign-off command
 # and the project's own checks run on the final databases. All of them run,
@@ -402,8 +426,8 @@ FINAL_SCAN_irf_top := build/irf_top/6_final.v build/irf_carrier/6_final.v
 
 .PHONY: signoff
 signoff:
-	$(MAKE) BLOCK=irf_carrier gds views routed-picture
-	$(MAKE) BLOCK=irf_top gds netlist spef routed-picture
+	$(MAKE) BLOCK=irf_carrier views routed-picture
+	$(MAKE) BLOCK=irf_top views routed-picture
 	@status=0; \
 	for level in irf_carrier irf_top; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -412,7 +436,7 @@ signoff:
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
-	for check in xprop flat-timing idle-power bus-plan; do \
+	for check in xprop flat-timing idle-power bus-plan antenna-strict; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
