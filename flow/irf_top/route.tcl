@@ -22,4 +22,11 @@ set route_antenna_margin 10
 set route_block_diodes irf_carrier
 set route_block_diode_offset 12.0
 
+# hold on the extracted routed wires
+# Detailed routing takes up to 80 ps of hold from the scan paths between
+# alignment rows on separate gated branches, and sign-off reads them 35 to
+# 75 ps below the routed stage's own extraction. A margin of 0.1 left 47 ps
+# at sign-off and 0.15 left 89 ps.
+set route_hold_margin 0.15
+
 set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -24,5 +24,9 @@ for {set round 0} {$round < 3} {incr round} {
   run_hook routed
 }
 
+# timing on the extracted wires
+run_hook repair_routed
+run_hook routed
+
 source [file join $flow_dir lib checks.tcl]
 save_stage $::env(STAGE_OUT)
