@@ -403,6 +403,24 @@ bus-plan:
 	  $(call layout_check,scripts/bus_plan.tcl,$(BUS_PLAN_DIR)/layout.log) || status=1; \
 	  grep '^bus plan' $(BUS_PLAN_DIR)/layout.log || tail -n 20 $(BUS_PLAN_DIR)/layout.log; exit $$status
 
+# hand-off view checks
+# The abstract LEF against its DEF, and each Liberty view's port-to-register
+# figures against the block's own timing at that corner.
+VIEW_CORNERS := slow typ fast
+
+.PHONY: view-checks
+view-checks:
+	@status=0; for level in irf_carrier irf_top; do \
+	  python3 scripts/check_lef.py build/$$level/6_final.lef build/$$level/6_final.def | tail -n 1 || status=1; \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=$(HIER_OUT)/views/$$level.$$corner.log; mkdir -p $(HIER_OUT)/views; \
+	    BLOCK=$$level CORNER=$$corner WORK_DIR=$(HIER_OUT)/views/$$level.$$corner \
+	      MACRO_LEF= MACRO_LIB_SLOW= MACRO_LIB_TYP= MACRO_LIB_FAST= \
+	      openroad -exit -no_init -no_splash scripts/check_liberty.tcl > $$log 2>&1 || status=1; \
+	    grep '^liberty:' $$log || { tail -n 5 $$log; status=1; }; \
+	  done; \
+	done; exit $$status
+
 # strict antennas
 # The kit's deck counts a driver's diffusion for every metal of its net. The
 # strict copy counts it only from the metal that joins it, which shows the
@@ -436,7 +454,7 @@ signoff:
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
-	for check in xprop flat-timing idle-power bus-plan antenna-strict; do \
+	for check in xprop flat-timing idle-power bus-plan view-checks antenna-strict; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
