@@ -439,6 +439,7 @@ antenna-strict:
 # and the project's own checks run on the final databases. All of them run,
 # whatever fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 FINAL_SCAN_irf_carrier := build/irf_carrier/6_final.v
 FINAL_SCAN_irf_top := build/irf_top/6_final.v build/irf_carrier/6_final.v
 
@@ -448,7 +449,7 @@ signoff:
 	$(MAKE) BLOCK=irf_top views routed-picture
 	@status=0; \
 	for level in irf_carrier irf_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
