@@ -52,7 +52,9 @@
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=resets"
+      "+test=resets",
+      "+test=alias",
+      "+test=collision +offset=0"
     ]
   },
   "spec": "doc/specification.rst",

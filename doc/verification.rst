@@ -54,9 +54,23 @@ Testbench runs
        the trigger beat, during initialization, a packet on the first beat
        after release and a header on the first beat with ``out_ready``
        high. ``out_ready`` must rise exactly 2,058 cycles after release.
+   * - ``alias``
+     - Two bins, one in each bank, missing for exactly 256 sweeps in a row
+       and two others for 255, with rank 1, threshold 0, an old history of
+       100 and a new sample of 4,000. After 256 sweeps the 8-bit tag
+       aliases and the old history counts as fresh, so the sample is
+       replaced by 100. After 255 the bins are stale and 4,000 passes.
+   * - ``collision +offset=0``
+     - A header whose trigger lands exactly in the cycle of the standby
+       clear, 2^20 cycles after the last accepted trigger. The clear still
+       goes out, so every bin of that sweep is stale and nothing is
+       replaced, and the sweep after it is fresh. ``+offset=K`` moves the
+       trigger K cycles from the clear (-2 to +2 were run once).
 
-All ten runs take about 30 s in the simulator that the sign-off uses, of
-which the standby run takes about 20 s.
+All twelve runs take about 30 s in the simulator that the sign-off uses,
+of which the standby and collision runs take about 20 s and 10 s. Twelve
+is the most runs that the sign-off's design check allows, so the other
+collision offsets are not in the list.
 
 Project checks
 --------------
@@ -87,6 +101,13 @@ Project checks
    * - ``make bus-plan``
      - each crossing bus's width, layers, pins and register count, written
        to ``bus_plan.rst``
+   * - ``make view-checks``
+     - each level's abstract LEF against its DEF, and each Liberty view's
+       port-to-register figures against the block's own timing at the same
+       corner (within 50 ps or 5% of the port's delay)
+   * - ``make antenna-strict``
+     - the PDK's antenna deck, with a driver counted only from the metal
+       that joins it, on the merged top GDS
 
 The constraints set no slew limit on clock paths, so no clock-slew script
 of the project's own is needed. The sign-off command's clock check holds
@@ -96,7 +117,12 @@ partition at the typical corner in run 5, against 150 ps).
 Each of these was seen to fail on a damaged input: a removed reset, a cut or
 crossed chain, a scan enable tied low, a wrong outline, a mirrored macro, a
 pin on the wrong layer, close TopMetal2 lines, a slowed clock branch, a
-sweep inside the idle window and a bypassed feedthrough register.
+sweep inside the idle window and a bypassed feedthrough register. The view
+checks fail on a LEF pin moved by 0.84 um or lifted by one metal, a removed
+Metal2 obstruction, and a Liberty setup arc or output arc scaled by 1.5
+(``tests/views/``). The strict antenna check fails on a gate on a long
+Metal1 strip that meets its driver only through Metal2
+(``tests/antenna/bad_antenna.py``), which the PDK's own deck passes.
 
 Surviving mutants
 -----------------
@@ -157,11 +183,9 @@ Known weaknesses
 - The four-state check finds unknown outputs, not every missing reset: a
   register whose input is already known while the clock runs in reset is
   cleared whether or not it has a reset.
-- A bin skipped for 256 sweeps in a row aliases, as the specification
-  states. No run covers it.
-- The case of a standby clear and a header in the same cycle is not
-  reached by any run, since the bench keeps triggers 64 cycles away from
-  the standby boundary.
+- Only offset 0 of a header against the standby clear is in the run list.
+  Offsets -2, -1, +1 and +2 passed once with ``+offset``, and each of -1, 0
+  and +1 catches a different fault of the clear's timing.
 - Scan shift is simulated with zero delay, so it shows the chains' order
   and connectivity, not their hold timing, which the shift mode's timing
   covers.

@@ -10,9 +10,6 @@ package irf_model;
   localparam int TRIGGER_SPACING = 16;
   localparam longint STANDBY_CYCLES = 64'd1 << 20;
 
-  // a trigger this close to the standby clear may see the clear or not
-  localparam longint STANDBY_GUARD = 64;
-
   localparam bit [2:0] TYPE_NONE = 3'd0;
   localparam bit [2:0] TYPE_LENGTH = 3'd1;
   localparam bit [2:0] TYPE_ORDER = 3'd2;
@@ -67,7 +64,6 @@ package irf_model;
     int replaced_total[4];
     int missing_total[4];
     int standby_clears;
-    bit standby_ambiguous;
 
     // packet decoder
     int        header_word;
@@ -100,7 +96,6 @@ package irf_model;
       sweeps_accepted = 0;
       errors_total = 0;
       standby_clears = 0;
-      standby_ambiguous = 0;
       for (int c = 0; c < 4; c++) begin
         fresh_total[c] = 0;
         replaced_total[c] = 0;
@@ -263,12 +258,12 @@ package irf_model;
       next.offsets = header_offsets;
       next.settings = pending;
       next.index = sweeps_accepted;
+      // A trigger in the very cycle of the standby clear still sees the clear, which reaches every
+      // partition before bin 0. A gap of exactly 2^20 clears, and one of 2^20 - 1 restarts the count.
       if (triggered_before) begin
         longint gap;
 
         gap = trigger - last_trigger;
-        if (gap >= STANDBY_CYCLES - STANDBY_GUARD && gap < STANDBY_CYCLES + STANDBY_GUARD)
-          standby_ambiguous = 1;
         if (gap >= STANDBY_CYCLES) begin
           next.standby_clear = 1;
           standby_clears++;

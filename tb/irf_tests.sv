@@ -57,6 +57,12 @@ package irf_tests;
     longint unsigned random_state;
     int unsigned     order_state;
 
+    // beats in [quiet_start, quiet_end) carry in_valid low and zero lanes unless a packet is planned,
+    // and lane_plan sets one lane sample of one beat, key beat * 4 + lane
+    longint          quiet_start;
+    longint          quiet_end;
+    bit [11:0]       lane_plan[longint];
+
     // tallies the scenarios expect of the model
     int expected_sweeps;
     int expected_errors;
@@ -65,6 +71,7 @@ package irf_tests;
     // per-sweep results of the model, filled as bins are compared
     bit [4095:0] fresh_map[longint];
     bit [4095:0] missing_map[longint];
+    bit [4095:0] replaced_map[longint];
     int          replaced_count[longint];
     int          bin_count[int];
 
@@ -95,6 +102,8 @@ package irf_tests;
       last_sweep = -1;
       random_state = 64'h9E37_79B9_7F4A_7C15;
       order_state = 32'd1;
+      quiet_start = -1;
+      quiet_end = -1;
       expected_sweeps = 0;
       expected_errors = 0;
       replaced_floor = 0;
@@ -233,6 +242,10 @@ package irf_tests;
       if (packet_plan.exists(beat)) begin
         word = packet_plan[beat];
         packet_plan.delete(beat);
+      end else if (beat >= quiet_start && beat < quiet_end) begin
+        valid = 0;
+        lanes = '0;
+        return;
       end else if (missing_permille > 0 && below(1000) < missing_permille) begin
         valid = 0;
       end
@@ -240,8 +253,13 @@ package irf_tests;
         valid = 0;
         invalid_plan.delete(beat);
       end
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 4; j++) begin
         lanes[12*j +: 12] = 12'(lane_sample(beat, j));
+        if (lane_plan.exists(beat * 4 + j)) begin
+          lanes[12*j +: 12] = lane_plan[beat * 4 + j];
+          lane_plan.delete(beat * 4 + j);
+        end
+      end
     endfunction
 
     // model results per sweep
@@ -254,10 +272,12 @@ package irf_tests;
         if (!fresh_map.exists(key)) begin
           fresh_map[key] = '0;
           missing_map[key] = '0;
+          replaced_map[key] = '0;
           replaced_count[key] = 0;
         end
         fresh_map[key][expected.bin] = expected.fresh[c];
         missing_map[key][expected.bin] = expected.missing[c];
+        replaced_map[key][expected.bin] = expected.replaced[c];
         if (expected.replaced[c])
           replaced_count[key]++;
       end
@@ -409,6 +429,13 @@ package irf_tests;
 
       key = longint'(sweep_index) * 4 + carrier;
       return missing_map.exists(key) ? missing_map[key] : '0;
+    endfunction
+
+    function bit [4095:0] replaced_bins_of(int sweep_index, int carrier);
+      longint key;
+
+      key = longint'(sweep_index) * 4 + carrier;
+      return replaced_map.exists(key) ? replaced_map[key] : '0;
     endfunction
 
     function int replaced_of(int sweep_index, int carrier);
@@ -1144,6 +1171,145 @@ package irf_tests;
       $display("resets: %0d, out_ready %0d cycles after release", resets_done, first_delay);
     endtask
 
+    // every lane of beat t set to one sample, so with offsets 0 bin t - T0 of every carrier has it
+    function void plan_lanes(longint beat, int value);
+      for (int j = 0; j < 4; j++)
+        lane_plan[beat * 4 + j] = 12'(value);
+    endfunction
+
+    // the 8-bit tag aliases only if the same bin is skipped for 256 sweeps in a row (specification,
+    // freshness): bins missing for exactly 256 sweeps come back fresh with the history of the sweep before
+    // the gap, bins missing for 255 sweeps come back stale. Rank 1 and threshold 0 with a low old history
+    // and a high new sample make the two outcomes differ at the ports: replaced by the old 100 or passed.
+    // Sweeps are cut after 16 bins, and bins 10 to 15 share their beats with the next header's words.
+    task test_alias();
+      bit [7:0]  order;
+      bit [27:0] offsets;
+      int        aliased[2] = '{4, 7};
+      int        stale[2] = '{5, 8};
+      int        written;
+      int        back_stale;
+      int        back_aliased;
+      longint    trigger;
+
+      watchdog_cycles = 20000;
+      power_on(4);
+      data_mode = DATA_RANDOM;
+      configure_min_filter();
+      next_trigger = next_beat + 6;
+      order = random_order();
+      offsets = offsets_of(0, 0, 0, 0);
+
+      // the sweep before the gap writes the four bins with sample 100 into all ten history entries
+      trigger = next_trigger;
+      foreach (aliased[k])
+        plan_lanes(trigger + aliased[k], 100);
+      foreach (stale[k])
+        plan_lanes(trigger + stale[k], 100);
+      sweep(512, 16, order, offsets);
+      written = last_sweep;
+
+      // 255 sweeps with all four bins missing, then one with only the aliased pair missing
+      repeat (256) begin
+        trigger = next_trigger;
+        foreach (aliased[k])
+          plan_invalid(trigger + aliased[k]);
+        if (last_sweep - written < 255) begin
+          foreach (stale[k])
+            plan_invalid(trigger + stale[k]);
+        end else begin
+          foreach (stale[k])
+            plan_lanes(trigger + stale[k], 4000);
+        end
+        sweep(512, 16, order, offsets);
+      end
+      back_stale = last_sweep;
+
+      // all bins present again
+      trigger = next_trigger;
+      foreach (aliased[k])
+        plan_lanes(trigger + aliased[k], 4000);
+      sweep(512, 16, order, offsets);
+      back_aliased = last_sweep;
+      sweep(512, 512, order, offsets);
+      drain();
+
+      if (back_stale - written != 256 || back_aliased - written != 257)
+        fail($sformatf("bench plan: sweeps %0d %0d %0d", written, back_stale, back_aliased));
+      for (int c = 0; c < 4; c++) begin
+        for (int s = written + 1; s <= back_stale; s++) begin
+          foreach (aliased[k])
+            expect_missing_one(s, c, aliased[k], aliased[k], 1, "missing for 256 sweeps");
+          if (s < back_stale)
+            foreach (stale[k])
+              expect_missing_one(s, c, stale[k], stale[k], 1, "missing for 255 sweeps");
+        end
+        foreach (stale[k]) begin
+          expect_missing_one(back_stale, c, stale[k], stale[k], 0, "back after 255 sweeps");
+          expect_fresh_one(back_stale, c, stale[k], stale[k], 0, "back after 255 sweeps");
+          if (replaced_bins_of(back_stale, c)[stale[k]])
+            fail($sformatf("scenario back after 255 sweeps: carrier %0d bin %0d replaced", c, stale[k]));
+        end
+        expect_fresh_one(back_stale, c, 0, 15, 12, "back after 255 sweeps");
+        foreach (aliased[k]) begin
+          expect_missing_one(back_aliased, c, aliased[k], aliased[k], 0, "back after 256 sweeps");
+          expect_fresh_one(back_aliased, c, aliased[k], aliased[k], 1, "back after 256 sweeps");
+          if (!replaced_bins_of(back_aliased, c)[aliased[k]])
+            fail($sformatf("scenario back after 256 sweeps: carrier %0d bin %0d not replaced", c, aliased[k]));
+        end
+        expect_fresh_one(back_aliased, c, 0, 15, 16, "back after 256 sweeps");
+        expect_fresh_one(back_aliased + 1, c, 0, 15, 16, "after the alias");
+      end
+      expect_tallies();
+    endtask
+
+    // a trigger offset beats from the cycle of the standby clear, that is 2^20 + offset beats after the last
+    // accepted trigger (specification, freshness). From offset 0 on the clear still goes out and the new
+    // sweep sees all history as stale (interface, when requests meet); before it the trigger restarts the
+    // count, no clear goes out and the history is fresh. The beats between are quiet, with in_valid low.
+    task standby_collision(int offset);
+      int ahead;
+      int at_clear;
+      int clears;
+
+      // the first sweep may read beats from before out_ready, the second builds the history of all 512 bins
+      clears = model.standby_clears;
+      random_sweep(512, 512);
+      random_sweep(512, 512);
+      random_sweep(512, int'(STANDBY_CYCLES) + offset);
+      ahead = last_sweep;
+      quiet_start = next_beat + 600;
+      quiet_end = next_trigger - 300;
+      random_sweep(512, 512);
+      at_clear = last_sweep;
+      random_sweep(512, 512);
+      drain();
+
+      expect_fresh(ahead, 0, 511, 512, $sformatf("offset %0d, sweep before the standby", offset));
+      expect_fresh(at_clear, 0, 511, (offset >= 0) ? 0 : 512, $sformatf("offset %0d, sweep at the clear", offset));
+      expect_replaced(at_clear, offset < 0, $sformatf("offset %0d, sweep at the clear", offset));
+      expect_fresh(at_clear + 1, 0, 511, 512, $sformatf("offset %0d, sweep after", offset));
+      if (model.standby_clears - clears != ((offset >= 0) ? 1 : 0))
+        fail($sformatf("scenario offset %0d: %0d standby clears", offset, model.standby_clears - clears));
+    endtask
+
+    // +offset=K puts the trigger K cycles from the standby clear, one standby a run (about 2^20 cycles)
+    task test_collision();
+      int offset;
+
+      if (!$value$plusargs("offset=%d", offset))
+        offset = 0;
+      watchdog_cycles = int'(STANDBY_CYCLES) + 16000;
+      power_on(4);
+      data_mode = DATA_RANDOM;
+      configure_min_filter();
+      next_trigger = next_beat + 6;
+      standby_collision(offset);
+      expect_tallies();
+      $display("collision: trigger %0d cycles from the standby clear, %0d standby clears", offset,
+               model.standby_clears);
+    endtask
+
     task run();
       case (test_name)
         "workload": test_workload();
@@ -1155,11 +1321,11 @@ package irf_tests;
         "config": test_config();
         "random": test_random();
         "resets": test_resets();
+        "alias": test_alias();
+        "collision": test_collision();
         default: fail($sformatf("no run named %s", test_name));
       endcase
       drain();
-      if (model.standby_ambiguous)
-        fail("bench plan: a trigger within the standby guard band");
     endtask
 
   endclass
