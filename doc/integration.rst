@@ -1,41 +1,289 @@
 Integration notes
 =================
 
-``irf_top`` is handed over as a hard block with the views below. It holds
-four copies of the hardened partition ``irf_carrier``, whose own views are
-handed over beside it for flat timing.
+``irf_top`` is handed over as a hard block of 7,361.28 um by 1,534.68 um.
+It holds four copies of the hardened partition ``irf_carrier`` with four
+2048 x 64 SRAMs each, and is clocked by one clock, ``clk_video``, at
+86.4 MHz in functional use and 25 MHz in scan shift. Every figure below
+comes from run 6 (``runs/006-closure.rst``) unless another run is named.
 
 Hand-off views
 --------------
+
+``make views BLOCK=irf_carrier`` and ``make views BLOCK=irf_top`` build
+every view from the sources, the partition first. ``make signoff`` builds
+both.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``irf_carrier``
      - ``irf_top``
+     - ``irf_carrier``
    * - GDS
-     - ``build/irf_carrier/6_final.gds``
-     - ``build/irf_top/6_final.gds`` (partitions merged in)
+     - ``build/irf_top/6_final.gds``, partitions and SRAMs merged in
+     - ``build/irf_carrier/6_final.gds``, SRAMs merged in
    * - abstract LEF
+     - ``build/irf_top/6_final.lef``
      - ``build/irf_carrier/6_final.lef``
-     - not built
    * - Liberty, slow, typical, fast
+     - ``build/irf_top/6_final_{slow,typ,fast}.lib``
      - ``build/irf_carrier/6_final_{slow,typ,fast}.lib``
-     - not built
    * - netlist
-     - ``build/irf_carrier/6_final.v``
      - ``build/irf_top/6_final.v``
-   * - SPEF
-     - ``build/irf_carrier/6_final.spef``
+     - ``build/irf_carrier/6_final.v``
+   * - SPEF (nominal extraction rules)
      - ``build/irf_top/6_final.spef``
-   * - SDC
-     - ``constraints/irf_carrier.sdc``
-     - ``constraints/irf_top.sdc``
+     - ``build/irf_carrier/6_final.spef``
+   * - SDC, functional and shift
+     - ``build/irf_top/6_final.{func,shift}.sdc``
+     - ``build/irf_carrier/6_final.{func,shift}.sdc``
 
-``make signoff`` builds every view from the sources. The top's own LEF and
-Liberty are not built yet, since no level above it exists in this
-repository.
+The corners are those of the PDK's libraries: slow 1.08 V and 125 C,
+typical 1.20 V and 25 C, fast 1.32 V and -40 C.
+
+The SDC files stand alone. Each is the sign-off constraint set of its mode
+(``constraints/irf_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or
+``shift``), read on the finished layout with propagated clocks and written
+back with every value resolved. The port budgets in ``constraints/``
+count from the mean clock arrival at the block's registers, and the written
+files express that as ``-reference_pin`` on the register whose arrival lies
+nearest the mean. They keep the block's own port drivers and loads, which
+the chip replaces with its own.
+
+Each Liberty view comes from its own session with one corner loaded, from
+the functional constraints without the input driving cell, so that no arc
+includes the driver. The arcs include the 5% on-chip-variation derates of
+the sign-off, and the views carry the block's own port timing, not the link
+budgets of 4.6 ns and 5.8 ns, which belong to the chip.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make view-checks`` runs two small checks. The abstract LEF of each level
+is compared with the DEF it came from: size, every pin's direction, layer
+and shape, supply pins, and obstructions on every layer that the DEF uses.
+Each Liberty view is timed in a wrapper against the block itself at the
+same corner, with zero port delays at the clock pin, and every
+port-to-register setup and hold figure and every register-to-port arrival
+must lie within 50 ps or 5% of the port's delay. In run 6 both LEFs
+passed, and the 6 Liberty views lay within 4 ps of their blocks (477
+figures a corner for the partition and 327 for the top).
+
+Not checked on the views: pin capacitance, minimum period and pulse width
+in the Liberty files, antenna figures in the LEFs, and the hand-off SDC
+files in a tool other than the one that wrote them. The GDS, the netlist
+and the SPEF are the files that the sign-off judges.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place (um)
+   * - ``in_data[63:0]``, ``in_valid``
+     - west
+     - Metal3
+     - y = 686.07 to 927.99
+   * - ``out_data[63:0]``, ``out_error``, ``out_first``,
+       ``out_missing[3:0]``, ``out_ready``, ``out_valid``
+     - east
+     - Metal3
+     - y = 673.05 to 941.43
+   * - ``clk_video``, ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - Metal4
+     - x = 3,678.00 to 3,686.64
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - south
+     - Metal4
+     - x = 365.04 to 6,470.64
+   * - ``VDD``, ``VSS``
+     - whole die
+     - TopMetal2
+     - 19 straps each, 12 um wide at an 80 um pitch, east to west
+
+The block's obstructions cover the whole die on Metal1 to TopMetal2, so the
+chip routes to the pins at the edges and crosses the block only above
+TopMetal2.
+
+Power
+-----
+
+The chip feeds ``VDD`` and ``VSS`` on the TopMetal2 straps from above. The
+partitions' TopMetal1 straps join them inside the block. The requirements
+allow 3% of static IR drop on each rail from the chip's supply to the
+cells. The block's own share is bounded by the sign-off at 1.0% in the top
+and 2.0% inside a partition. Measured in run 6 on the workload of the
+testbench, with the straps fed at every crossing of the top grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top
+     - Partition
+     - Block
+     - Left to the chip
+   * - ``VDD``
+     - IR_TOP_VDD
+     - IR_CARRIER_VDD
+     - IR_BLOCK_VDD
+     - IR_CHIP_VDD
+   * - ``VSS``
+     - IR_TOP_VSS
+     - IR_CARRIER_VSS
+     - IR_BLOCK_VSS
+     - IR_CHIP_VSS
+
+Power at the typical corner on the workload of the testbench is
+POWER_TOP mW for the whole block, of which POWER_CARRIER mW is each
+partition's.
+
+Clocking
+--------
+
+``clk_video`` is the block's only clock. Its root pin is on the south edge.
+The top's tree reaches its own registers and the clock pin of each
+partition, whose own tree takes it on to the partition's registers. The
+four partition clocks are gated together at the root between sweeps. In
+``test_mode`` every clock gate is transparent.
+
+Insertion delay from the pin to the port registers, as the mean arrival
+over the 489 registers that launch or capture at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival (ns)
+     - Spread at the port registers (ns)
+   * - slow
+     - 2.672
+     - 0.082
+   * - typical
+     - 1.701
+     - 0.096
+   * - fast
+     - 1.149
+     - 0.094
+
+Port timing at the clock pin, as the Liberty views carry it, worst bit of
+each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``in_*``
+     - latest arrival after the clock edge
+     - 12.13
+     - 11.97
+     - 11.86
+   * - ``in_*``
+     - earliest change after the clock edge (hold)
+     - 1.80
+     - 1.17
+     - 0.80
+   * - ``out_*``
+     - last change after the clock edge
+     - 3.74
+     - 2.36
+     - 1.57
+   * - ``out_*``
+     - first change after the clock edge
+     - 3.09
+     - 1.94
+     - 1.30
+
+These figures leave out the clock uncertainty. The latest arrival of
+``in_*`` exceeds the period, because the capturing registers are clocked
+about one insertion delay after the pin. In the sign-off constraints the
+front end's 4.6 ns and the scan converter's 5.8 ns count from the mean
+arrival at the port registers, and both links meet them in every mode and
+corner.
+
+Hold at the link ports is the margin that the chip must keep. The sign-off
+holds the block to a minimum input delay of 0.0 ns from the mean arrival,
+and ``in_*`` then meet hold at the fast corner. Relative to the clock pin,
+``in_*`` must not change until 0.80 ns after the clock edge at the fast
+corner (1.80 ns at the slow one), and ``out_*`` change no earlier than
+1.30 ns after it. The chip's clock to the front end and the scan converter
+must be balanced to the block's insertion delay above, or these margins
+taken from its own hold budget.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous in assertion. Its minimum low time
+is 3 cycles of ``clk_video``, which must run during the reset. Assertion
+clears every control register of the top and the partitions at once,
+without a clock. The top releases its reset through a two-stage
+synchronizer and each partition through its own, so every level leaves
+reset on the same edge. During reset and until ``out_ready`` rises, the
+block ignores input beats, decodes no packet, and holds ``out_valid`` and
+``out_ready`` low. After release each partition writes zero history into
+its SRAMs for 2,048 cycles. ``out_ready`` is first seen high exactly 2,058
+cycles after the first rising edge of ``clk_video`` at which ``rst_n`` is
+high, and the front end may send from that cycle on.
+
+In ``test_mode`` both synchronizers are bypassed, so ``rst_n`` acts
+straight from the pin. The pin's path to every register is bounded at
+10 ns in the top and 5 ns inside a partition.
+
+Scan
+----
+
+Every register is on one of 12 chains. No chain crosses a partition
+boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan-in and scan-out
+     - Registers
+     - Place
+   * - 0 to 3
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1,804, 1,804, 1,804, 1,801
+     - top
+   * - 4, 5
+     - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - 678 each
+     - ``u_carrier0``
+   * - 6, 7
+     - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - 678 each
+     - ``u_carrier1``
+   * - 8, 9
+     - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - 678 each
+     - ``u_carrier2``
+   * - 10, 11
+     - ``scan_in[11:10]``, ``scan_out[11:10]``
+     - 678 each
+     - ``u_carrier3``
+
+The shift mode's timing assumes this protocol. ``test_mode`` is set high
+before the test and held there, and ``rst_n`` is held high through every
+shift and capture cycle, because in ``test_mode`` it clears the registers
+straight from the pin. ``scan_en`` is high for every shift cycle
+and low for the capture cycles, and changes only between edges of the
+40 ns shift clock. The sign-off times the ``scan_en`` tree against that
+clock, with both inputs of every scan flop, and the tester's inputs and
+outputs against 4.0 ns of the period on each side. While ``scan_en`` is high
+the SRAMs are disabled and keep their contents, so a capture cycle reads
+what the last functional write left. Scan chains, their lengths and order
+are traced and shifted in the routed netlists by ``make scan-sim``.
 
 Partition budgets
 -----------------
@@ -62,40 +310,32 @@ partition keeps the rest.
      - bounded by a 5.0 ns maximum delay, no hold check
      -
 
-Delays count from the mean clock arrival at the partition's registers,
-which is 1.08 ns after its clock pin at the slow corner and 0.45 ns at the
-fast one. The top's tree balances each partition branch against that
-insertion delay, so the partition's port registers sit within -0.03 to
-+0.05 ns of the top registers that face them at the slow corner.
+Delays count from the mean clock arrival at the partition's registers. The
+top's tree balances each partition branch against that insertion delay.
+The bus plan as built is in ``doc/bus_plan.rst``, which ``make bus-plan``
+writes from the routed top.
 
-Clocks and resets
------------------
+Layout status
+-------------
 
-``clk_video`` enters at the middle of the top's south edge. The four
-partition clock gates sit at the root and drive one branch each to the
-clock pin at the middle of a partition's south edge. All four gates share
-one enable. ``rst_n`` is asserted asynchronously everywhere and released
-through a two-stage synchronizer in the top and another in each partition.
-In ``test_mode`` both are bypassed and every clock gate is transparent.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - Item
+     - Status
+   * - DRC and LVS
+     - clean at both levels with the PDK's decks, extra rules included
+   * - antennas
+     - clean in the router's check at both levels, and in the PDK's deck
+       made strict (a driver counts only from the metal that joins it) on
+       the merged top GDS
+   * - metal fill and density
+     - no metal fill is drawn, and the density rules are not run. The chip
+       fills the block's area with the rest of the die and runs the density
+       rules there.
+   * - seal ring, pads
+     - none, the block has neither
 
-The partitions' supply pins are TopMetal1 straps. The top joins them from
-TopMetal2 straps of 12 um at an 80 um pitch, which are also the top's own
-supply pins and must be fed from above. The static IR-drop limit is shared
-as 2.0% inside a partition and 1.0% in the top.
-
-Floorplan facts for the integrator
-----------------------------------
-
-- Die 7,361.28 um by 1,534.68 um. ``in_*`` pins on the west edge, ``out_*``
-  on the east edge, clock, reset, test and scan pins on the south edge.
-- Signals route Metal2 to TopMetal2 in the top and Metal2 to Metal5 in the
-  partitions. No top-level signal crosses a partition.
-- TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
-  side for over 50 um.
-- Scan: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's own four
-  chains, and bits 11 to 4 are the partitions' two chains each, in
-  partition order. Shift runs at 25 MHz with ``test_mode`` and ``scan_en``
-  high.
+The chip must also keep its own wires off the block below TopMetal2 and
+keep TopMetal2 lines wider than 5 um 5 um apart from the block's straps
+where they run side by side for over 50 um.

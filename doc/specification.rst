@@ -409,6 +409,14 @@ wider than 5 um keep 5 um apart where they run side by side for over
 50 um. Static IR drop is shared out as 2.0% inside a partition and 1.0% in
 the top.
 
+Metal fill
+----------
+
+The block is delivered without metal fill. Standard-cell fill cells close
+the rows, but no fill shapes are drawn on the metal layers, so the kit's
+density rules are not run on the block. Fill and density are left to chip
+integration, which fills the whole die at once.
+
 RTL freeze
 ----------
 

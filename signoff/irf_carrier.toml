@@ -46,3 +46,11 @@ from = ["rst_n"]
 to = ["u_reset.stage1", "u_reset.stage2"]
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer u_reset"
+
+# In test_mode rst_n bypasses the synchronizers and clears every register
+# straight from the pin. The tester holds it high through shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test_mode rst_n drives every register's reset from the pin, and the tester holds it high through every shift and capture cycle"

@@ -83,3 +83,11 @@ from = ["rst_n"]
 to = ["u_carrier*.rst_n"]
 modes = ["func"]
 reason = "each partition releases rst_n through its own two-stage synchronizer u_reset, which the partition's sign-off judges"
+
+# In test_mode rst_n bypasses the synchronizers and clears every register
+# straight from the pin. The tester holds it high through shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test_mode rst_n drives every register's reset from the pin, and the tester holds it high through every shift and capture cycle"
