@@ -288,13 +288,17 @@ SCAN_NETLIST_irf_top := build/irf_top/3_place.v build/irf_carrier/3_place.v
 SCAN_NETLIST ?= $(or $(SCAN_NETLIST_$(BLOCK)),$(OUT)/3_place.v)
 SCAN_STITCH_LOG ?= $(OUT)/3_place.log
 
-.PHONY: xprop scan-sim
+.PHONY: xprop scan-sim formal
 
 xprop:
 	sh scripts/xprop.sh build/irf_top/xprop $(XPROP_NETLIST)
 
 scan-sim:
 	sh scripts/scan_sim.sh $(BLOCK) $(OUT)/scan $(SCAN_STITCH_LOG) $(SCAN_NETLIST)
+
+# proofs that the surviving mutants change nothing at the ports
+formal:
+	FORMAL_BUILD=$(abspath build/formal) bash formal/run.sh
 
 # hierarchical checks
 # Flat timing, idle power and the bus plan judge the routed databases of both
@@ -455,7 +459,7 @@ signoff:
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
-	for check in xprop flat-timing idle-power bus-plan view-checks antenna-strict; do \
+	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

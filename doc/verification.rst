@@ -128,50 +128,78 @@ Surviving mutants
 -----------------
 
 The sign-off mutant check passes at both levels (``irf_carrier`` 26 of 30
-and 17 of 20, ``irf_top`` 27 of 30 and 19 of 20). The survivors below were
-each analysed and change nothing at the ports for any legal input. Only the
-two marked as proved were checked formally. The rest rest on reasoning.
+and 17 of 20, ``irf_top`` 27 of 30 and 19 of 20, run 6). No run of the
+testbench, the two directed runs included, catches any of the eleven
+survivors, since none changes a port of ``irf_top`` for a legal input. A
+check of the partitions' own ports caught three of them, but the sign-off
+refuses a bench that reaches inside the design, so it is not kept.
+
+``make formal`` (``formal/run.sh``, about 1.5 minutes, also in CI) proves
+six of them with a miter of the original and the mutated RTL. Each proof
+shares the SRAMs between both copies as free-reading models and asserts
+that both copies make the same memory writes and reads, so the model is
+sound. Every proof assumes functional use (``test_mode`` and ``scan_en``
+low) and a reset of at least 3 cycles at power-up, and the proofs state
+their other assumptions with a reason in ``formal/proofs/``. The
+assumptions on the partition's inputs follow from the top's RTL and are
+not proved at the top. A mutant that does change a port
+(``forward_first[0]`` stuck at 1) must fail, and does. ``formal/README.rst``
+describes the miter.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
+     - Outcome
      - Why no port sees it
-   * - reset synchronizer stage 2 of a partition never reset
-     - The partition's reset starts at its first clock edge after
-       ``rst_n`` falls instead of at once. That edge comes within a cycle,
-       since reset keeps the partition clock running, and its outputs go
-       only to logic that is in reset.
-   * - ``packet_valid`` never reset
-     - It loads 0 at the first edge of every reset and stays 0 until
-       release. Proved by k-induction while the synchronized reset is
-       asserted.
-   * - bit 0 of slot 2's stored offset inverted at the register output
-     - The bit then flips on every edge, and slot 2's offset is always read
-       exactly two edges after its load, when it is right. Proved by
-       k-induction on the decoder.
-   * - a partition counts a bin 0 during initialization
-     - Headers are decoded only after ``out_ready``, which comes after every
-       partition's initialization has ended.
-   * - ``forward_first[2]`` stuck at 1
-     - It drives only ``res_out_first[3]``, which no partition forwards and
-       the top leaves open, because ``out_first`` comes from the top's own
-       sweep record.
-   * - a partition's reset synchronizer bypassed
-     - Only the release moves, two cycles earlier, while the top is still
-       in reset, and initialization still ends before ``out_ready``.
-   * - ``index_read`` never reset
-     - Every bin 0 carries ``first`` and sets the index, and no bank access
-       happens before it.
-   * - bit 6 of the initialization address inverted
-     - The counter visits the same 2,048 addresses in another order and ends
-       in the same cycle.
-   * - sweep threshold or enable loaded on the wrong condition
+   * - sweep threshold loaded on the wrong condition (92)
+     - proved, ``sweep_threshold_load``
      - The top changes the configuration chain only when bin 0 leaves the
        crossbar, so the registered copy holds the same value.
-   * - bank 0 enabled in every cycle
+   * - sweep enable loaded on the wrong condition (104)
+     - proved, ``sweep_enable_load``
+     - As above, with sweeps at least 6 cycles apart.
+   * - ``index_read`` never reset (10)
+     - proved, ``index_read_unreset``
+     - Every bin 0 carries ``first`` and sets the index, and no bank access
+       happens before it.
+   * - a partition counts a bin 0 during initialization (103)
+     - proved, ``first_read_during_init``
+     - Headers are decoded only after ``out_ready``, which comes after every
+       partition's initialization has ended.
+   * - bank 0 enabled in every cycle (108)
+     - proved, ``bank0_enable_high``
      - The extra accesses are reads whose data no stage takes, so only power
        changes.
+   * - ``forward_first[2]`` stuck at 1 (5)
+     - proved, ``forward_first2_high_partition`` and ``forward_first2_high``
+     - It drives only ``res_out_first[3]``, which the top leaves open.
+   * - bit 6 of the initialization address inverted (18)
+     - not proved
+     - The counter visits the same 2,048 addresses in another order and
+       ends in the same cycle (checked exhaustively outside the RTL). A
+       proof needs a model of both memories' whole contents, which the
+       miter does not have.
+   * - a partition's reset synchronizer bypassed (6)
+     - not proved
+     - The release moves two cycles earlier while the top is still in
+       reset, and initialization still ends before ``out_ready``. The proof
+       would need both memories' contents and the top's reset timing.
+   * - stage 2 of a partition's reset synchronizer never reset (14)
+     - not proved
+     - The partition enters reset at its first edge after ``rst_n`` falls.
+       Its one extra access is cleared by the next initialization, which
+       again needs both memories' contents to prove.
+   * - ``packet_valid`` never reset
+     - not proved (a k-induction proof of run 5 was not kept)
+     - It loads 0 at the first edge of every reset and stays 0 until
+       release. The miter's induction fails on the decoder's header state
+       before the first header, and needs an invariant that was not
+       written.
+   * - bit 0 of slot 2's stored offset inverted
+     - not proved (a k-induction proof of run 5 was not kept)
+     - Slot 2's offset is always read exactly two edges after its load. The
+       miter cannot pair the renamed register.
 
 Known weaknesses
 ----------------

@@ -1,0 +1,34 @@
+module irf_sram_2048x64 (
+  input  logic        clk,
+  input  logic        test_hold,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [10:0] address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  logic        access;
+  (* keep *) logic        formal_read;
+  (* keep *) logic        formal_write;
+  (* keep *) logic [10:0] formal_address;
+  (* keep *) logic [63:0] formal_data;
+  (* keep *) logic [63:0] formal_value;
+
+  // port activity, brought out for the miter
+  assign access = enable & ~test_hold;
+  assign formal_read = access & ~write;
+  assign formal_write = access & write;
+  assign formal_address = access ? address : '0;
+  assign formal_data = formal_write ? write_data : '0;
+
+  // a read returns any value, and the miter gives both copies the same one
+  assign formal_value = '0;
+
+  always_ff @(posedge clk) begin
+    if (formal_read) begin
+      read_data <= formal_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Run every mutant proof; exit non-zero if any proof fails or stays undecided.
+# usage: formal/run.sh [proof ...]; FORMAL_BUILD sets the build folder (build/formal),
+# FORMAL_JOBS the proofs run at once (2, each takes two cores)
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${FORMAL_BUILD:-$root/build/formal}
+jobs=${FORMAL_JOBS:-2}
+
+# name, level, abstraction patch, expected result
+proofs="
+sweep_threshold_load   irf_carrier read_gate_enable pass
+sweep_enable_load      irf_carrier read_gate_enable pass
+index_read_unreset     irf_carrier read_gate_enable pass
+first_read_during_init irf_carrier read_gate_enable pass
+bank0_enable_high      irf_carrier read_gate_enable pass
+forward_first2_high_partition irf_carrier read_gate_enable pass
+forward_first2_high    irf_top     -                pass
+forward_first0_high    irf_carrier read_gate_enable fail
+"
+
+selected=" $* "
+
+run_one() {
+  local name=$1 level=$2 abstraction=$3
+  local out=$build/$name
+  local options=(--level "$level" --sby "$root/formal/proofs/$name.sby" --out "$out")
+  [ "$abstraction" != - ] && options+=(--abstraction "$root/formal/patches/$abstraction.patch")
+  [ -f "$root/formal/patches/$name.patch" ] && options+=(--patch "$root/formal/patches/$name.patch")
+  [ -f "$root/formal/patches/$name.reference.patch" ] && options+=(--reference "$root/formal/patches/$name.reference.patch")
+
+  rm -rf "$out"
+  local start=$SECONDS
+  if ! python3 "$root/formal/miter.py" "${options[@]}" > "$build/$name.prepare.log" 2>&1; then
+    echo "ERROR $((SECONDS - start))s" > "$build/$name.status"
+    return
+  fi
+  (cd "$out" && timeout 900 sby -f "$name.sby" > sby.log 2>&1)
+  local status
+  status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$out/sby.log" | tail -n 1)
+  echo "${status:-ERROR} $((SECONDS - start))s" > "$build/$name.status"
+}
+
+mkdir -p "$build"
+running=0
+while read -r name level abstraction expected; do
+  [ -z "$name" ] && continue
+  [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
+  run_one "$name" "$level" "$abstraction" &
+  running=$((running + 1))
+  if [ "$running" -ge "$jobs" ]; then
+    wait -n
+    running=$((running - 1))
+  fi
+done <<< "$proofs"
+wait
+
+failed=0
+while read -r name level abstraction expected; do
+  [ -z "$name" ] && continue
+  [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
+  read -r status seconds < "$build/$name.status"
+  if [ "$expected" = pass ] && [ "$status" = PASS ]; then
+    verdict=ok
+  elif [ "$expected" = fail ] && [ "$status" = FAIL ]; then
+    verdict="ok (expected failure)"
+  else
+    verdict=FAILED
+    failed=1
+  fi
+  printf '%-24s %-12s %-5s %6s  %s\n' "$name" "$level" "$status" "$seconds" "$verdict"
+done <<< "$proofs"
+
+exit "$failed"
