@@ -19,6 +19,10 @@ fail() {
 mkdir -p "$work"
 rm -f "$work/antenna.lyrdb"
 
+# The deck opens relative paths from the layout's folder.
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
+work=$(cd "$work" && pwd)
+
 # strict deck
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
   -e 's/{ var =>/{ "d" => diode, var =>/' \
