@@ -119,7 +119,7 @@ partitions' TopMetal1 straps join them inside the block. The requirements
 allow 3% of static IR drop on each rail from the chip's supply to the
 cells. The block's own share is bounded by the sign-off at 1.0% in the top
 and 2.0% inside a partition. Measured in run 6 on the workload of the
-testbench, with the straps fed at every crossing of the top grid:
+testbench, with the sign-off's default feed over every TopMetal2 strap:
 
 .. list-table::
    :header-rows: 1
@@ -130,18 +130,18 @@ testbench, with the straps fed at every crossing of the top grid:
      - Block
      - Left to the chip
    * - ``VDD``
-     - IR_TOP_VDD
-     - IR_CARRIER_VDD
-     - IR_BLOCK_VDD
-     - IR_CHIP_VDD
+     - 0.104%
+     - 0.071%
+     - 0.175%
+     - 2.825%
    * - ``VSS``
-     - IR_TOP_VSS
-     - IR_CARRIER_VSS
-     - IR_BLOCK_VSS
-     - IR_CHIP_VSS
+     - 0.116%
+     - 0.051%
+     - 0.167%
+     - 2.833%
 
 Power at the typical corner on the workload of the testbench is
-POWER_TOP mW for the whole block, of which POWER_CARRIER mW is each
+200.6 mW for the whole block, of which 48.1 mW is each
 partition's.
 
 Clocking

@@ -10,14 +10,14 @@ irf_carrier,cell_area_um2,148046
 irf_carrier,core_area_um2,284313
 irf_carrier,die_area_um2,2.33593e+06
 irf_carrier,excepted_endpoints,380
-irf_carrier,exceptions,6
+irf_carrier,exceptions,5
 irf_carrier,hold_slack_ns,0.076588
 irf_carrier,max_delays_ns,5
 irf_carrier,period_ns,11.574
 irf_carrier,power_mw,48.1226
 irf_carrier,setup_slack_ns,1.74366
 irf_carrier,synth_cells,4410
-irf_carrier,timed_endpoints,6347
+irf_carrier,timed_endpoints,8015
 irf_carrier,wire_length_um,610987
 irf_top,bench_cycles,51254
 irf_top,bench_idle_end_ns,371294
@@ -26,16 +26,16 @@ irf_top,bench_latency_cycles,19
 irf_top,bench_sustained_end_ns,593052
 irf_top,bench_sustained_start_ns,71585
 irf_top,bench_throughput_pct,100
-irf_top,cell_area_um2,667075
+irf_top,cell_area_um2,724826
 irf_top,core_area_um2,1.12416e+07
 irf_top,die_area_um2,1.12972e+07
 irf_top,excepted_endpoints,970
-irf_top,exceptions,6
-irf_top,hold_slack_ns,0.015807
+irf_top,exceptions,5
+irf_top,hold_slack_ns,0.088849
 irf_top,max_delays_ns,10
 irf_top,period_ns,11.574
-irf_top,power_mw,200.475
-irf_top,setup_slack_ns,4.25042
+irf_top,power_mw,200.575
+irf_top,setup_slack_ns,4.19376
 irf_top,synth_cells,15254
-irf_top,timed_endpoints,31015
-irf_top,wire_length_um,1.96954e+06
+irf_top,timed_endpoints,38232
+irf_top,wire_length_um,2.02696e+06
