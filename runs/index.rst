@@ -85,3 +85,25 @@ had them. Area is the placed standard-cell area.
      - 0
      - 667,075
      - ``005-outline-and-signoff.rst``
+   * - 6
+     - 8f5df8a
+     - ``irf_carrier``
+     - sign-off (failed crossings in shift)
+     - +1.744
+     - 0
+     - +0.077
+     - 4 edges over the adjusted capacity
+     - 0
+     - 148,046
+     - ``006-closure.rst``
+   * - 6
+     - 8f5df8a
+     - ``irf_top``
+     - sign-off (failed crossings in shift, levels)
+     - +4.194
+     - 0
+     - +0.089
+     - 11 edges, 8 short of tracks
+     - 0
+     - 724,826
+     - ``006-closure.rst``
