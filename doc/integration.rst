@@ -52,10 +52,13 @@ nearest the mean. They keep the block's own port drivers and loads, which
 the chip replaces with its own.
 
 Each Liberty view comes from its own session with one corner loaded, from
-the functional constraints without the input driving cell, so that no arc
-includes the driver. The arcs include the 5% on-chip-variation derates of
-the sign-off, and the views carry the block's own port timing, not the link
-budgets of 4.6 ns and 5.8 ns, which belong to the chip.
+the layout flow's constraints (the functional clock, ``test_mode`` and
+``scan_en`` free) without the input driving cell, so that no arc includes
+the driver. The views carry the block's own port timing, not the link
+budgets of 4.6 ns and 5.8 ns, which belong to the chip. Their setup and
+hold tables already hold the sign-off's 5% on-chip-variation derates of
+the paths inside the block. The clock-to-output arcs do not, so the chip's
+own derates apply to them.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
@@ -108,14 +111,15 @@ Pins
      - 19 straps each, 12 um wide at an 80 um pitch, east to west
 
 The block's obstructions cover the whole die on Metal1 to TopMetal2, so the
-chip routes to the pins at the edges and crosses the block only above
-TopMetal2.
+chip routes to the pins at the edges and routes no wire across the block.
 
 Power
 -----
 
-The chip feeds ``VDD`` and ``VSS`` on the TopMetal2 straps from above. The
-partitions' TopMetal1 straps join them inside the block. The requirements
+The chip feeds ``VDD`` and ``VSS`` on the TopMetal2 straps, which run the
+full width of the die and end at its east and west edges, from its own
+TopMetal2 ring or from bumps on the straps. The partitions' TopMetal1
+straps join them inside the block. The requirements
 allow 3% of static IR drop on each rail from the chip's supply to the
 cells. The block's own share is bounded by the sign-off at 1.0% in the top
 and 2.0% inside a partition. Measured in run 6 on the workload of the
@@ -336,6 +340,6 @@ Layout status
    * - seal ring, pads
      - none, the block has neither
 
-The chip must also keep its own wires off the block below TopMetal2 and
-keep TopMetal2 lines wider than 5 um 5 um apart from the block's straps
-where they run side by side for over 50 um.
+The chip must also keep its own wires off the block, and keep TopMetal2
+lines wider than 5 um at least 5 um from the block's straps where they run
+side by side for over 50 um.
