@@ -5,7 +5,8 @@ Integration notes
 It holds four copies of the hardened partition ``irf_carrier`` with four
 2048 x 64 SRAMs each, and is clocked by one clock, ``clk_video``, at
 86.4 MHz in functional use and 25 MHz in scan shift. Every figure below
-comes from run 6 (``runs/006-closure.rst``) unless another run is named.
+comes from run 6 (``runs/006-closure.rst``). The release run, run 7, rebuilt
+the same layouts and views and read the same figures.
 
 Hand-off views
 --------------

@@ -107,3 +107,25 @@ had them. Area is the placed standard-cell area.
      - 0
      - 724,826
      - ``006-closure.rst``
+   * - 7
+     - 8a62530
+     - ``irf_carrier``
+     - release (SIGNOFF PASS, ``--release`` PASS)
+     - +1.744
+     - 0
+     - +0.077
+     - 4 edges over the adjusted capacity
+     - 0
+     - 148,046
+     - ``007-release.rst``
+   * - 7
+     - 8a62530
+     - ``irf_top``
+     - release (SIGNOFF PASS, ``--release`` PASS)
+     - +4.194
+     - 0
+     - +0.089
+     - 11 edges, 8 short of tracks
+     - 0
+     - 724,826
+     - ``007-release.rst``
