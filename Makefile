@@ -218,8 +218,8 @@ $(OUT)/3_place_%.lib: $(OUT)/3_place_%.inputs
 	SDC=$(OUT)/3_place.views.sdc CORNERS=$* $(call layout_stage,flow/lib/views.tcl,$(OUT)/3_place.odb,$(OUT)/3_place_$*)
 
 # hand-off constraints
-# One SDC a mode, with the sign-off helper's port budgets resolved against
-# the finished layout's clock tree.
+# One SDC a mode, with the port budgets that the sign-off's SDC procedures
+# count from the clock tree resolved against the finished layout.
 $(OUT)/6_final.%.sdc.inputs: $(OUT)/6_final.odb FORCE
 	$(call inputs,$(OUT)/6_final.odb $(OUT)/6_final.spef $(LATE_FILES) flow/lib/handoff_sdc.tcl,$(LAYOUT_VERSION) $*)
 
