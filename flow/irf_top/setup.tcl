@@ -8,18 +8,32 @@ set routing_layers Metal1-TopMetal2
 # and rows.
 set west_width 750.0
 set east_width 100.0
-set east_top_height 378.0
+set east_top_height 567.0
 set channel_width 30.0
 set south_height 80.0
 set partition_halo 5.0
 set root_rows 2
 set root_width 120.0
 
+# alignment array: one stripe for each gated group (floorplan.tcl), inside the
+# west top less these margins
+set array_groups 8
+set array_group_rows 16
+set array_row_gate {u_align_buffer.g_row\[%d\].u_row.u_clock_gate.u_cell}
+set array_group_gate {u_align_buffer.g_group\[%d\].u_clock_gate.u_cell}
+set array_stripe_rows 2
+set array_west 15.0
+set array_east 40.0
+set array_south 120.0
+
 # pins
 set west_layer Metal3
 set east_layer Metal3
 set south_layer Metal4
-set edge_pin_step 3.78
+# The output pins stand twice as far apart as the inputs, since the east strip
+# is narrow and its routes crowded at 3.78 um.
+set west_pin_step 3.78
+set east_pin_step 7.56
 set south_pin_step 2.88
 
 # power grid
@@ -54,3 +68,9 @@ set scan_swap {{^sg13g2_dfrbp(q?)_([0-9]+)$} {sg13g2_sdfrbp\1_\2}}
 set scan_in_pin SCD
 set scan_enable_pin SCE
 set scan_out_buffer sg13g2_buf_2
+# the alignment array's stripes, chained one after another
+set scan_stripe_pattern {^array_([0-9]+)$}
+# cells this close to a region may join it (regions.tcl)
+set region_reach 10.0
+set region_join_cells {clkbuf_* input* output* block_diode_* port_diode_*}
+set region_gate_cells {sg13g2_*lgcp_*}
