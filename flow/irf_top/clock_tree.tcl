@@ -6,6 +6,7 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 run_hook cts
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -apply_ndr $clock_ndr {*}$clock_tree_options
+join_regions
 global_connect
 detailed_placement

@@ -238,11 +238,11 @@ proc edge_pins {pattern} {
 }
 set inputs [edge_pins in_*]
 set outputs [edge_pins out_*]
-foreach {edge_x layer ports} [list 0 $west_layer $inputs $width $east_layer $outputs] {
-  set y [expr {$south + $partition_height / 2.0 - $edge_pin_step * ([llength $ports] - 1) / 2.0}]
+foreach {edge_x layer step ports} [list 0 $west_layer $west_pin_step $inputs $width $east_layer $east_pin_step $outputs] {
+  set y [expr {$south + $partition_height / 2.0 - $step * ([llength $ports] - 1) / 2.0}]
   foreach port $ports {
     place_pin -pin_name $port -layer $layer -location [list $edge_x $y] -force_to_die_boundary
-    set y [expr {$y + $edge_pin_step}]
+    set y [expr {$y + $step}]
   }
 }
 
@@ -271,3 +271,57 @@ foreach name $partitions {
   }
   incr index
 }
+
+# alignment array
+# Each row of the alignment buffer and each write-data group is one gated
+# group: a clock gate and the 49 registers behind it. Left to the placer, a
+# row's registers follow the read multiplexers bit by bit and spread over the
+# whole west top, so that its clock gate reaches them through a tree of its
+# own. Each group is therefore held in a stripe of its own, two rows tall and
+# as wide as the array, with its gate. The stripes stack in row order, each
+# group's write-data stripe in the middle of its sixteen rows, two stripes and
+# then one free row for the multiplexers and the tree. The register of a bit
+# is free to move along its stripe, so that the bits line up in columns under
+# their multiplexers.
+proc gated_members {gate} {
+  set members [list $gate]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lappend members [$iterm getInst]
+    }
+  }
+  return $members
+}
+set stripe_order {}
+for {set group 0} {$group < $array_groups} {incr group} {
+  for {set row 0} {$row < $array_group_rows} {incr row} {
+    if {$row == $array_group_rows / 2} {
+      lappend stripe_order [format $array_group_gate $group]
+    }
+    lappend stripe_order [format $array_row_gate [expr {$group * $array_group_rows + $row}]]
+  }
+}
+set array_x0 [expr {round($array_west / $site_width) * $site_width}]
+set array_x1 [expr {round(($west - $array_east) / $site_width) * $site_width}]
+set array_y0 [expr {round($array_south / $row_height) * $row_height}]
+set stripe 0
+foreach gate_name $stripe_order {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "no clock gate $gate_name"
+  }
+  set members [gated_members $gate]
+  set pair [expr {$stripe / 2}]
+  set y0 [expr {$array_y0 + ($pair * (2 * $array_stripe_rows + 1) + ($stripe % 2) * $array_stripe_rows) * $row_height}]
+  set y1 [expr {$y0 + $array_stripe_rows * $row_height}]
+  set name [format array_%03d $stripe]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[micron_box $array_x0 $y0 $array_x1 $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach member $members {
+    $group addInst $member
+  }
+  incr stripe
+}
+puts "alignment array: $stripe stripes from y $array_y0 to [format %.2f $y1]"

@@ -26,6 +26,7 @@ report_worst_slack -min -digits 3
 
 # repair
 source [file join $flow_dir lib repair.tcl]
+join_regions
 detailed_placement
 check_placement -verbose
 

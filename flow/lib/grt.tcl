@@ -117,6 +117,7 @@ if {[info exists route_block_diodes]} {
   puts "partition diodes: $block_diodes"
 }
 global_connect
+join_regions
 detailed_placement
 
 # global route
@@ -133,6 +134,7 @@ report_worst_slack -min -digits 3
 # repair on global routes
 global_route -start_incremental
 source [file join $flow_dir lib repair.tcl]
+join_regions
 detailed_placement
 global_route -end_incremental
 

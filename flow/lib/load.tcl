@@ -2,6 +2,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set block_name $::env(BLOCK)
 set_thread_count $::env(THREADS)
 source [file join $flow_dir $block_name setup.tcl]
+source [file join $flow_dir lib regions.tcl]
 
 # A block's own script of a name takes the place of the library's.
 proc flow_script {name} {

@@ -12,6 +12,7 @@ repair_design
 if {[info exists place_setup_repair]} {
   repair_timing -setup {*}$place_setup_repair
 }
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -35,43 +35,86 @@ proc can_end_chain {inst} {
   return 1
 }
 
+# Flops held in a stripe whose group name matches scan_stripe_pattern (with
+# the stripe's number as its first match) are chained stripe by stripe, each
+# stripe along its length and the next one back, so that nearly every link
+# stays under one clock gate. The other flops go first, from east to west, so
+# that they reach the stripes from their nearest neighbours, and the whole
+# order is cut into equal chains.
 set flops {}
+set striped {}
 foreach inst [$block getInsts] {
   if {[string match $scan_pattern [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[instance_center $inst]]
-  }
-}
-if {[llength $flops] < $scan_chains} {
-  error "only [llength $flops] scan flops"
-}
-
-set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
-set y_middle [lindex $ys [expr {[llength $ys] / 2}]]
-set by_x [lsort -integer -index 1 $flops]
-set x_middle [lindex $by_x [expr {[llength $by_x] / 2}] 1]
-set column [expr {round($scan_column_width * $dbu)}]
-
-# order key: half, column counted from the middle outward on the way out and
-# inward on the way back, and y alternating from column to column
-set chains [lrepeat $scan_chains {}]
-set per_chain [expr {int(ceil([llength $by_x] / double($scan_chains)))}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set keyed {}
-  foreach flop $members {
-    lassign $flop inst x y
-    set distance [expr {abs($x - $x_middle) / $column}]
-    if {$y < $y_middle} {
-      set key [list 0 $distance [expr {$distance % 2 ? -$y : $y}]]
+    set group [$inst getGroup]
+    if {[info exists scan_stripe_pattern] && $group ne "NULL"
+        && [regexp $scan_stripe_pattern [$group getName] -> stripe]} {
+      lappend striped [list $inst [scan $stripe %d] [lindex [instance_center $inst] 0]]
     } else {
-      set key [list 1 [expr {-$distance}] [expr {$distance % 2 ? $y : -$y}]]
+      lappend flops [list $inst {*}[instance_center $inst]]
     }
-    lappend keyed [list {*}$key $inst]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
-  for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && ![can_end_chain [lindex $ordered $last]]} {incr last -1} {}
-  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-  lset chains $chain $ordered
+}
+if {[llength $flops] + [llength $striped] < $scan_chains} {
+  error "only [expr {[llength $flops] + [llength $striped]}] scan flops"
+}
+if {[llength $striped]} {
+  set column [expr {round($scan_column_width * $dbu)}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set distance [expr {-$x / $column}]
+    lappend keyed [list $distance [expr {$distance % 2 ? -$y : $y}] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  set position 0
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $striped]] {
+    lassign $flop inst stripe x
+    dict lappend by_stripe $stripe $inst
+  }
+  foreach stripe [lsort -integer [dict keys $by_stripe]] {
+    set members [dict get $by_stripe $stripe]
+    if {$position % 2} {
+      set members [lreverse $members]
+    }
+    set ordered [concat $ordered $members]
+    incr position
+  }
+  set chains {}
+  set per_chain [expr {int(ceil([llength $ordered] / double($scan_chains)))}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lrange $ordered [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    for {set last [expr {[llength $members] - 1}]} {$last > 0 && ![can_end_chain [lindex $members $last]]} {incr last -1} {}
+    lappend chains [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  }
+} else {
+  set ys [lsort -integer [lmap flop $flops {lindex $flop 2}]]
+  set y_middle [lindex $ys [expr {[llength $ys] / 2}]]
+  set by_x [lsort -integer -index 1 $flops]
+  set x_middle [lindex $by_x [expr {[llength $by_x] / 2}] 1]
+  set column [expr {round($scan_column_width * $dbu)}]
+
+  # order key: half, column counted from the middle outward on the way out and
+  # inward on the way back, and y alternating from column to column
+  set chains [lrepeat $scan_chains {}]
+  set per_chain [expr {int(ceil([llength $by_x] / double($scan_chains)))}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set keyed {}
+    foreach flop $members {
+      lassign $flop inst x y
+      set distance [expr {abs($x - $x_middle) / $column}]
+      if {$y < $y_middle} {
+        set key [list 0 $distance [expr {$distance % 2 ? -$y : $y}]]
+      } else {
+        set key [list 1 [expr {-$distance}] [expr {$distance % 2 ? $y : -$y}]]
+      }
+      lappend keyed [list {*}$key $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
+    for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && ![can_end_chain [lindex $ordered $last]]} {incr last -1} {}
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    lset chains $chain $ordered
+  }
 }
 
 # links
