@@ -438,6 +438,100 @@ ANTENNA_DIR ?= $(HIER_OUT)/antenna
 antenna-strict:
 	@THREADS=$(SIGNOFF_CORES) sh scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP) $(ANTENNA_DIR)
 
+# clock tree metrics
+# The top's own clock network against the limits of its clock plan, at each
+# corner in a session of its own, since one session with both corners mixes
+# their delays. With CLOCK_METRICS_SPEF empty, a database before routing is
+# judged on parasitics estimated from its placement.
+CLOCK_METRICS_DB ?= build/irf_top/6_final.odb
+CLOCK_METRICS_SPEF ?= $(basename $(CLOCK_METRICS_DB)).spef
+CLOCK_METRICS_DIR ?= $(HIER_OUT)/clock_metrics
+CLOCK_CORNERS := slow fast
+
+.PHONY: clock-metrics clock-metrics-bad
+clock-metrics clock-metrics-bad: export SDC := $(HIER_SDC)
+clock-metrics clock-metrics-bad: export MACRO_LIB_SLOW := $(MACRO_LIB_SLOW_irf_top)
+clock-metrics clock-metrics-bad: export MACRO_LIB_FAST := $(MACRO_LIB_FAST_irf_top)
+clock-metrics clock-metrics-bad: export CLOCK_MAX_BUFFERS := 1500
+clock-metrics clock-metrics-bad: export CLOCK_MAX_LEVELS := 10
+clock-metrics clock-metrics-bad: export CLOCK_MAX_SKEW := 0.1
+clock-metrics clock-metrics-bad: export HOLD_MAX_CELLS := 1000
+
+clock-metrics:
+	@$(call need,$(CLOCK_METRICS_DB) $(CLOCK_METRICS_SPEF))
+	@mkdir -p $(CLOCK_METRICS_DIR)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(CLOCK_METRICS_DB) CLOCK_SPEF=$(CLOCK_METRICS_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(CLOCK_METRICS_DIR)/$$corner.rpt \
+	    $(call layout_check,scripts/clock_metrics.tcl,$(CLOCK_METRICS_DIR)/$$corner.log) || status=1; \
+	  cat $(CLOCK_METRICS_DIR)/$$corner.rpt 2> /dev/null || tail -n 20 $(CLOCK_METRICS_DIR)/$$corner.log; \
+	done; exit $$status
+
+# The damaged copy puts one register a level over the limit, behind a chain
+# of buffers that keeps its clock arrival. The check must fail on levels and
+# name that register. The copy is not routed, so no SPEF is read.
+CLOCK_BAD_DIR := $(CLOCK_METRICS_DIR)/bad
+clock-metrics-bad:
+	@$(call need,$(CLOCK_METRICS_DB))
+	@mkdir -p $(CLOCK_BAD_DIR)
+	@CLOCK_DB=$(CLOCK_METRICS_DB) CLOCK_BAD_DB=$(CLOCK_BAD_DIR)/deep.odb \
+	  $(call layout_check,tests/cases/clock/deep_register.tcl,$(CLOCK_BAD_DIR)/deep.log) \
+	  || { tail -n 20 $(CLOCK_BAD_DIR)/deep.log; exit 1; }
+	@grep '^deep register' $(CLOCK_BAD_DIR)/deep.log
+	@register=$$(sed -n 's/^deep register: \([^,]*\),.*/\1/p' $(CLOCK_BAD_DIR)/deep.log); \
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  report=$(CLOCK_BAD_DIR)/$$corner.rpt; \
+	  CLOCK_DB=$(CLOCK_BAD_DIR)/deep.odb CLOCK_SPEF= CLOCK_CORNER=$$corner CLOCK_REPORT=$$report \
+	    $(call layout_check,scripts/clock_metrics.tcl,$(CLOCK_BAD_DIR)/$$corner.log) && status=1; \
+	  grep -q '^clock levels: .*FAIL$$' $$report && grep -qF "  deepest register: $$register (" $$report || status=1; \
+	  tail -n 1 $$report; \
+	done; \
+	[ $$status -eq 0 ] && echo "clock metrics: the $$register damage is found at every corner"; exit $$status
+
+# damaged inputs
+# Each of the project's own checks must fail on a damaged copy of its input,
+# written by the scripts under tests/cases. Each target passes only when the
+# check fails, for the reason that the damage gives.
+CASES_DIR := $(HIER_OUT)/cases
+LEF_DAMAGES := move layer obs
+
+.PHONY: check-cases view-checks-bad antenna-strict-bad
+check-cases: view-checks-bad antenna-strict-bad clock-metrics-bad
+
+view-checks-bad:
+	@$(call need,build/irf_carrier/6_final.lef build/irf_carrier/6_final.def build/irf_carrier/6_final_slow.lib)
+	@mkdir -p $(CASES_DIR)/views
+	@status=0; for damage in $(LEF_DAMAGES); do \
+	  lef=$(CASES_DIR)/views/$$damage.lef; \
+	  python3 tests/cases/views/bad_lef.py build/irf_carrier/6_final.lef $$lef $$damage || status=1; \
+	  if python3 scripts/check_lef.py $$lef build/irf_carrier/6_final.def > $$lef.log 2>&1; then \
+	    echo "view-checks-bad: the LEF check passed a $$damage damage"; status=1; \
+	  else \
+	    echo "view-checks-bad: $$damage: $$(tail -n 1 $$lef.log)"; \
+	  fi; \
+	done; \
+	views=$(CASES_DIR)/views/liberty; mkdir -p $$views; \
+	for file in 6_final.def 6_final.v 6_final.spef 6_final.lef; do ln -sf $(abspath build/irf_carrier)/$$file $$views/$$file; done; \
+	python3 tests/cases/views/bad_liberty.py build/irf_carrier/6_final_slow.lib $$views/6_final_slow.lib || status=1; \
+	if BLOCK=irf_carrier CORNER=slow VIEWS_DIR=$$views WORK_DIR=$$views/work \
+	    MACRO_LEF= MACRO_LIB_SLOW= MACRO_LIB_TYP= MACRO_LIB_FAST= \
+	    openroad -exit -no_init -no_splash scripts/check_liberty.tcl > $$views/check.log 2>&1; then \
+	  echo "view-checks-bad: the Liberty check passed a scaled setup arc"; status=1; \
+	else \
+	  echo "view-checks-bad: liberty: $$(grep '^liberty:' $$views/check.log || tail -n 1 $$views/check.log)"; \
+	  grep -q '^liberty: FAIL' $$views/check.log || status=1; \
+	fi; exit $$status
+
+antenna-strict-bad:
+	@mkdir -p $(CASES_DIR)/antenna
+	@python3 tests/cases/antenna/bad_antenna.py $(CASES_DIR)/antenna/bad.gds
+	@if THREADS=1 sh scripts/antenna_strict.sh $(CASES_DIR)/antenna/bad.gds antenna_bad $(CASES_DIR)/antenna/work \
+	    > $(CASES_DIR)/antenna/check.log 2>&1; then \
+	  echo "antenna-strict-bad: the strict deck passed a gate on a long Metal1 strip"; exit 1; \
+	fi; \
+	echo "antenna-strict-bad: $$(tail -n 1 $(CASES_DIR)/antenna/check.log)"; \
+	grep -q 'antenna: FAIL, .*violation' $(CASES_DIR)/antenna/check.log
+
 # sign-off of every level
 # Every level is rebuilt to GDS from the sources, then the sign-off command
 # and the project's own checks run on the final databases. All of them run,
@@ -459,7 +553,7 @@ signoff:
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
-	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict; do \
+	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict clock-metrics check-cases; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
