@@ -23,10 +23,12 @@ set route_block_diodes irf_carrier
 set route_block_diode_offset 12.0
 
 # hold on the extracted routed wires
-# Detailed routing takes up to 80 ps of hold from the scan paths between
-# alignment rows on separate gated branches, and sign-off reads them 35 to
-# 75 ps below the routed stage's own extraction. A margin of 0.1 left 47 ps
-# at sign-off and 0.15 left 89 ps.
-set route_hold_margin 0.15
+# With the gated groups in stripes, detailed routing takes up to 20 ps of
+# hold (the worst endpoint goes from 0.100 to 0.082 ns), and sign-off reads
+# hold at most 12 ps below this stage's own extraction on the endpoints under
+# 0.2 ns and 39 ps on those under 0.3 ns (run 8). The routed repair aims at
+# the tree's and global route's 0.1 ns, which keeps the 0.05 ns that the
+# block must leave at sign-off.
+set route_hold_margin 0.1
 
 set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
