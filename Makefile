@@ -248,6 +248,17 @@ $(OUT)/routed.png: $(OUT)/routed.inputs
 	DEF=$(OUT)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(OUT)/routed-picture.log 2>&1 \
 	  || { tail -n 20 $(OUT)/routed-picture.log; exit 1; }
 
+# clock nets over the placement after the tree, the whole die and the west
+# top, for the run records; the picture needs the viewer's own session
+CLOCK_PICTURES := $(OUT)/clock.png $(OUT)/clock-west.png
+.PHONY: clock-picture
+clock-picture: $(OUT)/4_cts.def
+	DEF=$< IMAGE=$(OUT)/clock.png RESOLUTION=4 CLOCK_PORT=clk_video QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui scripts/clock_picture.tcl > $(OUT)/clock-picture.log 2>&1
+	DEF=$< IMAGE=$(OUT)/clock-west.png AREA="0 0 760 1535" RESOLUTION=2 CLOCK_PORT=clk_video QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui scripts/clock_picture.tcl >> $(OUT)/clock-picture.log 2>&1
+	@for image in $(CLOCK_PICTURES); do [ -s $$image ] || { tail -n 20 $(OUT)/clock-picture.log; exit 1; }; done
+
 CHECK_DEF ?= $(OUT)/3_place.def
 CHECK_SCRIPT_irf_top := scripts/check_top_floorplan.tcl
 CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
@@ -487,6 +498,22 @@ clock-metrics-bad:
 	  tail -n 1 $$report; \
 	done; \
 	[ $$status -eq 0 ] && echo "clock metrics: the $$register damage is found at every corner"; exit $$status
+
+# hold margins
+# Each endpoint's hold slack on the flow's own extraction of the routed top
+# against the sign-off's, from the sign-off's fast-corner table; the repair
+# margins in flow/irf_top rest on it.
+HOLD_SIGNOFF_DIR ?= build/signoff/irf_top
+
+.PHONY: hold-compare
+hold-compare: export MACRO_LIB_FAST := $(MACRO_LIB_FAST_irf_top)
+hold-compare: export SDC := constraints/irf_top.sdc
+hold-compare:
+	@HOLD_DB=build/irf_top/6_final.odb HOLD_SPEF=build/irf_top/6_final.spef \
+	  HOLD_SIGNOFF_TSV=$(HOLD_SIGNOFF_DIR)/timing/func/fast_1p32V_m40C/sta.tsv \
+	  $(call layout_check,scripts/hold_compare.tcl,$(HIER_OUT)/hold_compare.log) \
+	  || { tail -n 5 $(HIER_OUT)/hold_compare.log; exit 1; }
+	@grep '^hold compare' $(HIER_OUT)/hold_compare.log
 
 # damaged inputs
 # Each of the project's own checks must fail on a damaged copy of its input,

@@ -108,6 +108,16 @@ Project checks
    * - ``make antenna-strict``
      - the PDK's antenna deck, with a driver counted only from the metal
        that joins it, on the merged top GDS
+   * - ``make clock-metrics``
+     - the top's own clock network on the routed database: clock buffers
+       (at most 1,500), cells between the clock port and each register (at
+       most 10), cells added by hold repair at every stage (at most 1,000),
+       and the skew between every pair of the top's registers where one
+       feeds the other's D or SCD input (at most 0.1 ns), at the slow and
+       the fast corner, one corner a session
+   * - ``make check-cases``
+     - each check above that has a damaged input under ``tests/cases``, run
+       on it; passes only when the check fails for the damage's reason
 
 The constraints set no slew limit on clock paths, so no clock-slew script
 of the project's own is needed. The sign-off command's clock check holds
@@ -120,9 +130,14 @@ pin on the wrong layer, close TopMetal2 lines, a slowed clock branch, a
 sweep inside the idle window and a bypassed feedthrough register. The view
 checks fail on a LEF pin moved by 0.84 um or lifted by one metal, a removed
 Metal2 obstruction, and a Liberty setup arc or output arc scaled by 1.5
-(``tests/views/``). The strict antenna check fails on a gate on a long
-Metal1 strip that meets its driver only through Metal2
-(``tests/antenna/bad_antenna.py``), which the PDK's own deck passes.
+(``tests/cases/views/``). The strict antenna check fails on a gate on a
+long Metal1 strip that meets its driver only through Metal2
+(``tests/cases/antenna/bad_antenna.py``), which the PDK's own deck passes.
+The clock metrics check fails on a copy of the routed top whose shallowest
+register gets a chain of buffers one level past the deepest
+(``tests/cases/clock/deep_register.tcl``), and names that register.
+``make check-cases`` repeats the LEF, setup-arc, antenna and clock cases
+on every ``make signoff``. The output-arc case is not among them.
 
 Surviving mutants
 -----------------

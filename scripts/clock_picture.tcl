@@ -41,8 +41,12 @@ foreach net $clock_nets {
   select -type Net -name [$net getName] -highlight 0
 }
 gui::clear_selections
-set options {}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
-  lappend options -area $::env(AREA)
+  set area $::env(AREA)
 }
+set options [list -area $area]
 save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.0}] {*}$options $::env(IMAGE)
+exit
