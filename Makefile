@@ -468,6 +468,7 @@ clock-metrics clock-metrics-bad: export CLOCK_MAX_LEVELS := 10
 clock-metrics clock-metrics-bad: export CLOCK_MAX_SKEW := 0.1
 clock-metrics clock-metrics-bad: export HOLD_MAX_CELLS := 1000
 
+clock-metrics: export CLOCK_PENDING := signoff/pending
 clock-metrics:
 	@$(call need,$(CLOCK_METRICS_DB) $(CLOCK_METRICS_SPEF))
 	@mkdir -p $(CLOCK_METRICS_DIR)
@@ -482,6 +483,7 @@ clock-metrics:
 # of buffers that keeps its clock arrival. The check must fail on levels and
 # name that register. The copy is not routed, so no SPEF is read.
 CLOCK_BAD_DIR := $(CLOCK_METRICS_DIR)/bad
+clock-metrics-bad: export CLOCK_PENDING :=
 clock-metrics-bad:
 	@$(call need,$(CLOCK_METRICS_DB))
 	@mkdir -p $(CLOCK_BAD_DIR)

@@ -6,6 +6,8 @@ set listed 10
 
 set channel ""
 set failed {}
+set opened {}
+set pending {}
 
 proc say {text} {
   if {$::channel ne ""} {
@@ -22,12 +24,17 @@ proc give_up {reason} {
   exit 1
 }
 
-proc judge {label value limit shown unit} {
-  if {$value > $limit} {
+# A figure over its limit fails, unless the project's pending list has a
+# row clock-metrics-KEY for it; it is then open, as the sign-off's OPEN.
+proc judge {key label value limit shown unit} {
+  if {$value <= $limit} {
+    set verdict PASS
+  } elseif {[dict exists $::pending $key]} {
+    set verdict "OPEN, listed: [dict get $::pending $key]"
+    lappend ::opened "$label $shown$unit over $limit$unit"
+  } else {
     set verdict FAIL
     lappend ::failed "$label $shown$unit over $limit$unit"
-  } else {
-    set verdict PASS
   }
   say "$label: $shown$unit, limit $limit$unit, $verdict"
 }
@@ -133,6 +140,18 @@ try {
       give_up "$name is '$value', not a number"
     }
     dict set limits $name $value
+  }
+  if {[info exists ::env(CLOCK_PENDING)] && $::env(CLOCK_PENDING) ne ""} {
+    set list [open [need_file $::env(CLOCK_PENDING)]]
+    while {[gets $list line] >= 0} {
+      if {[regexp {^clock-metrics-(\S+)\s+(.*)$} $line -> row_key reason]} {
+        if {$row_key ni {buffers levels hold-cells skew}} {
+          give_up "unknown pending row clock-metrics-$row_key"
+        }
+        dict set pending $row_key [string trim $reason]
+      }
+    }
+    close $list
   }
   set database [need_file [need_env CLOCK_DB]]
   set spef ""
@@ -316,7 +335,7 @@ try {
     }
     dict incr fanouts $fanout
   }
-  judge "clock buffers" $buffers [dict get $limits CLOCK_MAX_BUFFERS] $buffers ""
+  judge buffers "clock buffers" $buffers [dict get $limits CLOCK_MAX_BUFFERS] $buffers ""
   say "  clock gates: $gates"
   say "  delay cells among the buffers: $delays"
   say "  buffers by cell: [by_count $cells]"
@@ -333,7 +352,7 @@ try {
   set deepest [tcl::mathfunc::max {*}[dict values $levels]]
   set shallowest [tcl::mathfunc::min {*}[dict values $levels]]
   set at_deepest [lsort [lmap {id depth} $levels {expr {$depth == $deepest ? [name $id] : [continue]}}]]
-  judge "clock levels" $deepest [dict get $limits CLOCK_MAX_LEVELS] "$shallowest to $deepest" ""
+  judge levels "clock levels" $deepest [dict get $limits CLOCK_MAX_LEVELS] "$shallowest to $deepest" ""
   say "  registers: [dict size $levels]"
   say "  levels (level:registers): [histogram $counts]"
   say "  deepest register: [lindex $at_deepest 0] ($deepest levels)"
@@ -348,7 +367,7 @@ try {
       dict incr hold_cells [[$inst getMaster] getName]
     }
   }
-  judge "hold cells" $hold [dict get $limits HOLD_MAX_CELLS] $hold ""
+  judge hold-cells "hold cells" $hold [dict get $limits HOLD_MAX_CELLS] $hold ""
   if {$hold} {
     say "  hold cells by cell: [by_count $hold_cells]"
   }
@@ -394,7 +413,7 @@ try {
   }
   set rows [lsort -real -decreasing -index 0 $rows]
   set worst [lindex $rows 0 0]
-  judge "clock skew $corner" $worst [dict get $limits CLOCK_MAX_SKEW] [format %.4f $worst] " ns"
+  judge skew "clock skew $corner" $worst [dict get $limits CLOCK_MAX_SKEW] [format %.4f $worst] " ns"
   say "  register pairs: [llength $rows], among [array size arrivals] registers"
   say [format "  %8s %8s %8s  %s" skew launch capture "launch -> capture"]
   foreach row [lrange $rows 0 $listed-1] {
@@ -407,7 +426,11 @@ try {
     close $channel
     exit 1
   }
-  say "clock metrics: PASS"
+  if {[llength $opened]} {
+    say "clock metrics: OPEN ([join $opened ", "])"
+  } else {
+    say "clock metrics: PASS"
+  }
   close $channel
 } on error {message} {
   give_up "stopped by an error: $message"
