@@ -26,16 +26,16 @@ irf_top,bench_latency_cycles,19
 irf_top,bench_sustained_end_ns,593052
 irf_top,bench_sustained_start_ns,71585
 irf_top,bench_throughput_pct,100
-irf_top,cell_area_um2,724826
+irf_top,cell_area_um2,648327
 irf_top,core_area_um2,1.12416e+07
 irf_top,die_area_um2,1.12972e+07
 irf_top,excepted_endpoints,970
 irf_top,exceptions,5
-irf_top,hold_slack_ns,0.088849
+irf_top,hold_slack_ns,0.133961
 irf_top,max_delays_ns,10
 irf_top,period_ns,11.574
-irf_top,power_mw,200.575
-irf_top,setup_slack_ns,4.19376
+irf_top,power_mw,200.545
+irf_top,setup_slack_ns,4.33457
 irf_top,synth_cells,15254
 irf_top,timed_endpoints,38232
-irf_top,wire_length_um,2.02696e+06
+irf_top,wire_length_um,2.02686e+06

@@ -25,10 +25,10 @@ set route_block_diode_offset 12.0
 # hold on the extracted routed wires
 # With the gated groups in stripes, detailed routing takes up to 20 ps of
 # hold (the worst endpoint goes from 0.100 to 0.082 ns), and sign-off reads
-# hold at most 12 ps below this stage's own extraction on the endpoints under
-# 0.2 ns and 39 ps on those under 0.3 ns (run 8). The routed repair aims at
-# the tree's and global route's 0.1 ns, which keeps the 0.05 ns that the
-# block must leave at sign-off.
+# hold at most 39 ps below this stage's own extraction on the endpoints under
+# 0.3 ns (run 8, make hold-compare). The routed repair aims at the tree's and
+# global route's 0.1 ns, which keeps the 0.05 ns that the block must leave at
+# sign-off.
 set route_hold_margin 0.1
 
 set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
