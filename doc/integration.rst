@@ -4,9 +4,11 @@ Integration notes
 ``irf_top`` is handed over as a hard block of 7,361.28 um by 1,534.68 um.
 It holds four copies of the hardened partition ``irf_carrier`` with four
 2048 x 64 SRAMs each, and is clocked by one clock, ``clk_video``, at
-86.4 MHz in functional use and 25 MHz in scan shift. Every figure below
-comes from run 6 (``runs/006-closure.rst``). The release run, run 7, rebuilt
-the same layouts and views and read the same figures.
+86.4 MHz in functional use and 25 MHz in scan shift. This is release 1.1.
+The top's figures below come from run 8 (``runs/008-clock-tree.rst``) and
+the partition's from run 6 (``runs/006-closure.rst``), whose layout is
+unchanged. The release run, run 9, rebuilt the same layouts and views and
+read the same figures.
 
 Hand-off views
 --------------
@@ -70,8 +72,8 @@ and shape, supply pins, and obstructions on every layer that the DEF uses.
 Each Liberty view is timed in a wrapper against the block itself at the
 same corner, with zero port delays at the clock pin, and every
 port-to-register setup and hold figure and every register-to-port arrival
-must lie within 50 ps or 5% of the port's delay. In run 6 both LEFs
-passed, and the 6 Liberty views lay within 4 ps of their blocks (477
+must lie within 50 ps or 5% of the port's delay. In run 8 both LEFs
+passed, and the 6 Liberty views lay within 2 ps of their blocks (477
 figures a corner for the partition and 327 for the top).
 
 Not checked on the views: pin capacitance, minimum period and pulse width
@@ -92,12 +94,12 @@ Pins
    * - ``in_data[63:0]``, ``in_valid``
      - west
      - Metal3
-     - y = 686.07 to 927.99
+     - y = 686.07 to 927.99, 3.78 um apart
    * - ``out_data[63:0]``, ``out_error``, ``out_first``,
        ``out_missing[3:0]``, ``out_ready``, ``out_valid``
      - east
      - Metal3
-     - y = 673.05 to 941.43
+     - y = 538.65 to 1,075.41, 7.56 um apart
    * - ``clk_video``, ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - Metal4
@@ -123,8 +125,9 @@ TopMetal2 ring or from bumps on the straps. The partitions' TopMetal1
 straps join them inside the block. The requirements
 allow 3% of static IR drop on each rail from the chip's supply to the
 cells. The block's own share is bounded by the sign-off at 1.0% in the top
-and 2.0% inside a partition. Measured in run 6 on the workload of the
-testbench, with the sign-off's default feed over every TopMetal2 strap:
+and 2.0% inside a partition. Measured on the workload of the testbench
+(the top in run 8, the partition in run 6), with the sign-off's default
+feed over every TopMetal2 strap:
 
 .. list-table::
    :header-rows: 1
@@ -135,47 +138,64 @@ testbench, with the sign-off's default feed over every TopMetal2 strap:
      - Block
      - Left to the chip
    * - ``VDD``
-     - 0.104%
-     - 0.071%
-     - 0.175%
-     - 2.825%
-   * - ``VSS``
-     - 0.116%
      - 0.051%
-     - 0.167%
-     - 2.833%
+     - 0.071%
+     - 0.122%
+     - 2.878%
+   * - ``VSS``
+     - 0.057%
+     - 0.051%
+     - 0.108%
+     - 2.892%
 
 Power at the typical corner on the workload of the testbench is
-200.6 mW for the whole block, of which 48.1 mW is each
+200.5 mW for the whole block, of which 48.1 mW is each
 partition's.
 
 Clocking
 --------
 
-``clk_video`` is the block's only clock. Its root pin is on the south edge.
-The top's tree reaches its own registers and the clock pin of each
-partition, whose own tree takes it on to the partition's registers. The
-four partition clocks are gated together at the root between sweeps. In
-``test_mode`` every clock gate is transparent.
+``clk_video`` is the block's only clock. Its root pin is on the south edge,
+at x = 3,680 um, and drives one ``sg13g2_buf_16`` beside it. From there the
+top's tree has three kinds of branch:
 
-Insertion delay from the pin to the port registers, as the mean arrival
-over the 489 registers that launch or capture at the ports:
+* The west branch runs 3.3 mm along the south strip to the west top. Its
+  leaf buffers drive the 136 clock gates of the alignment array and the
+  west top's own registers. Each gate, with the 49 registers behind it,
+  stands in a stripe of its own across the array, and drives a buffer
+  beside it, a stripe driver and seven leaf buffers along the stripe.
+* The east branch runs to the combiner and the output registers in the
+  east strip.
+* The four partition clock gates stand beside the root, gated together
+  between sweeps. Each drives its own branch of two to three
+  ``sg13g2_buf_16`` to its partition's clock pin, where the partition's own
+  tree takes over.
+
+The tree builder balances each partition pin by the insertion delay of the
+partition's Liberty view, so the partitions' registers line up with the
+top's. In ``test_mode`` every clock gate is transparent. The top's tree has
+1,416 buffers and puts 10 to 11 cells between the pin and a register.
+
+Insertion delay from the pin, as the sign-off measures it: the mean
+arrival at the registers that launch or capture at the ports, and the range
+over all 7,213 registers of the top (late arrivals, with the sign-off's
+derates):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival (ns)
-     - Spread at the port registers (ns)
+     - Mean at the port registers (ns)
+     - All registers of the top (ns)
    * - slow
-     - 2.672
-     - 0.082
+     - 2.069
+     - 2.003 to 2.181
    * - typical
-     - 1.701
-     - 0.096
+     - 1.370
+     - 1.305 to 1.451
    * - fast
-     - 1.149
-     - 0.094
+     - 0.967
+     - 0.898 to 1.026
 
 Port timing at the clock pin, as the Liberty views carry it, worst bit of
 each group:
@@ -190,24 +210,24 @@ each group:
      - Fast (ns)
    * - ``in_*``
      - latest arrival after the clock edge
-     - 12.13
-     - 11.97
-     - 11.86
+     - 11.61
+     - 11.68
+     - 11.73
    * - ``in_*``
      - earliest change after the clock edge (hold)
-     - 1.80
-     - 1.17
-     - 0.80
+     - 1.25
+     - 0.87
+     - 0.67
    * - ``out_*``
      - last change after the clock edge
-     - 3.74
-     - 2.36
-     - 1.57
+     - 2.99
+     - 1.93
+     - 1.34
    * - ``out_*``
      - first change after the clock edge
-     - 3.09
-     - 1.94
-     - 1.30
+     - 2.47
+     - 1.61
+     - 1.12
 
 These figures leave out the clock uncertainty. The latest arrival of
 ``in_*`` exceeds the period, because the capturing registers are clocked
@@ -219,9 +239,9 @@ corner.
 Hold at the link ports is the margin that the chip must keep. The sign-off
 holds the block to a minimum input delay of 0.0 ns from the mean arrival,
 and ``in_*`` then meet hold at the fast corner. Relative to the clock pin,
-``in_*`` must not change until 0.80 ns after the clock edge at the fast
-corner (1.80 ns at the slow one), and ``out_*`` change no earlier than
-1.30 ns after it. The chip's clock to the front end and the scan converter
+``in_*`` must not change until 0.67 ns after the clock edge at the fast
+corner (1.25 ns at the slow one), and ``out_*`` change no earlier than
+1.12 ns after it. The chip's clock to the front end and the scan converter
 must be balanced to the block's insertion delay above, or these margins
 taken from its own hold budget.
 

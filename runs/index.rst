@@ -129,3 +129,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - 724,826
      - ``007-release.rst``
+   * - 8
+     - 1f231d8
+     - ``irf_top``
+     - sign-off (SIGNOFF PASS, figures recorded)
+     - +4.335
+     - 0
+     - +0.134
+     - 1 track on 1 edge
+     - 0
+     - 648,327
+     - ``008-clock-tree.rst``
