@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is built from commit c9a8cf2. Run 9
+(``runs/009-release-1.1.rst``) built it from a clean checkout with an empty
+build folder and signed it off with ``make signoff``, which gave SIGNOFF
+PASS at both levels. ``signoff run --release`` then gave SIGNOFF PASS at
+both levels on the same build. Release 1.0 stays at commit 8a62530 (run
+7). A checkout of that commit builds it with ``make signoff`` in an empty
+build folder, as run 7 did; that build was not repeated for release 1.1.
+
+What changed
+~~~~~~~~~~~~
+
+The top's clock tree now follows its gating. Each of the 136 gated groups
+of the alignment array (128 rows and 8 write-data groups, a clock gate and
+49 registers each) is placed in a stripe of its own with its gate, and the
+scan chains run stripe by stripe. The tree builder's settings, the routed
+hold margin and the output pin pitch changed with it, and new buffers and
+diodes join the region of their loads. Run 8 (``runs/008-clock-tree.rst``)
+records the cause, the trials and the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - top clock buffers
+     - 3,988
+     - 1,416
+   * - top clock wire at the tree
+     - 574,022 um
+     - 227,535 um
+   * - levels from the clock port to a register
+     - 15 to 18
+     - 10 to 11
+   * - cells added by hold repair, every stage
+     - 6,352
+     - 319
+   * - top standard-cell area
+     - 724,826 um2
+     - 648,327 um2
+   * - standard-cell power at full load, typical (clock network)
+     - 37.83 mW (10.44 mW)
+     - 37.74 mW (10.12 mW)
+   * - standard-cell power with no sweep active (clock network)
+     - 4.93 mW (2.70 mW), 13.0%
+     - 4.72 mW (2.39 mW), 12.5%
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL, the testbench (now locked), the constraints, the partition's
+layout and views, the outline and the pins other than the output pins'
+pitch. The hand-off views keep their names and formats.
+
+Open
+~~~~
+
+Three targets of release 1.1 are missed and stand in ``signoff/pending``
+with their best figures: the levels (11 against 10), the skew between the
+top's registers that exchange data (0.122 ns at the slow corner and 0.104 ns at the fast one against 0.1 ns) and the
+top's global-route overflow (one track on one edge against none). Run 8
+gives what limits each.
+
 Release 1.0
 -----------
 

@@ -140,3 +140,25 @@ had them. Area is the placed standard-cell area.
      - 0
      - 648,327
      - ``008-clock-tree.rst``
+   * - 9
+     - c9a8cf2
+     - ``irf_carrier``
+     - release (SIGNOFF PASS, ``--release`` PASS)
+     - +1.744
+     - 0
+     - +0.077
+     - 4 edges over the adjusted capacity
+     - 0
+     - 148,046
+     - ``009-release-1.1.rst``
+   * - 9
+     - c9a8cf2
+     - ``irf_top``
+     - release (SIGNOFF PASS, ``--release`` PASS)
+     - +4.335
+     - 0
+     - +0.134
+     - 1 track on 1 edge
+     - 0
+     - 648,327
+     - ``009-release-1.1.rst``
