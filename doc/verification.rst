@@ -119,6 +119,14 @@ Project checks
      - each check above that has a damaged input under ``tests/cases``, run
        on it; passes only when the check fails for the damage's reason
 
+The clock metrics read the routed top with the flow's own extraction and
+take each register's clock arrival as the mean of its early and late
+arrivals. The sign-off's own arrivals are late ones, with its derates and
+its own parasitics, and put the same pair of rows and read ports 0.153 ns
+apart at the slow corner where the check reads 0.122 ns (run 8). The check's
+skew is therefore a figure of the tree, not a sign-off margin. A figure
+that ``signoff/pending`` lists ends OPEN instead of FAIL.
+
 The constraints set no slew limit on clock paths, so no clock-slew script
 of the project's own is needed. The sign-off command's clock check holds
 the slew at every register clock pin (65.7 ps at the top and 53.9 ps in the
