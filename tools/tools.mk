@@ -31,6 +31,18 @@ define equiv_check
 	sh tools/equiv.sh $(1) $(2) $(3)
 endef
 
+# $(call equiv_differs,NETLIST,STAGES,DIR,REGISTER): passes only when the
+# check of NETLIST against the RTL ends without a proof and names REGISTER
+# among those that the RTL has no partner for
+define equiv_differs
+	@if sh tools/equiv.sh $(1) $(2) $(3) > $(3).log 2>&1; then \
+	  echo "$(3): FAIL, $(1) was proved equal to the RTL"; exit 1; \
+	fi
+	@grep -E '\] Verdict: ' $(3).log | sed 's/^.*\] //' | cut -c1-120
+	@grep -E 'registers without partner.*$(4)' $(3).log > /dev/null \
+	  || { echo "$(3): FAIL, no register $(4) without partner"; exit 1; }
+endef
+
 # Stages after placement source the layout tool's own commands from these
 # hooks (session.tcl after loading, then one named after the step).
 export LAYOUT_HOOKS := tools/hooks
