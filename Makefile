@@ -47,12 +47,39 @@ export MACRO_LIB_FAST := $(MACRO_LIB_FAST_$(BLOCK))
 MACRO_GDS := $(MACRO_GDS_$(BLOCK))
 SYNTH_MACRO_LEF := $(or $(SYNTH_MACRO_LEF_$(BLOCK)),$(MACRO_LEF))
 SYNTH_MACRO_LIB := $(or $(SYNTH_MACRO_LIB_$(BLOCK)),$(MACRO_LIB_SLOW))
-export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(BLOCK).json)
+
+# Release 1.2 is release 1.1 with a functional ECO. VARIANT=sum_mask builds
+# it from the patched copy of the locked RTL, model and testbench, and its
+# layout from the release 1.1 routed top.
+VARIANT ?=
+DESIGN := $(BLOCK)$(if $(VARIANT),_$(VARIANT))
+export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
 export SDC := constraints/$(BLOCK).sdc
 
 include tools/tools.mk
 
-OUT := build/$(BLOCK)
+OUT := build/$(DESIGN)
+
+# patched copy
+# The locked files are copied and the ECO's patches applied without fuzz, so
+# a patch that no longer fits the locked files fails here.
+SUM_MASK_COPY := build/sum_mask
+SUM_MASK_PATCHES := eco/sum_mask/rtl.patch eco/sum_mask/model.patch eco/sum_mask/tb.patch
+PATCHED_sum_mask := $(SUM_MASK_COPY)/patched
+
+.PHONY: patched
+patched: $(PATCHED_sum_mask)
+
+$(SUM_MASK_COPY)/patched.inputs: FORCE
+	$(call inputs,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(SUM_MASK_PATCHES),)
+
+$(PATCHED_sum_mask): $(SUM_MASK_COPY)/patched.inputs
+	rm -rf $(addprefix $(SUM_MASK_COPY)/,rtl model tb)
+	cp -r rtl model tb $(SUM_MASK_COPY)/
+	for patch in $(SUM_MASK_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(SUM_MASK_COPY) < $$patch || exit 1; \
+	done
+	touch $@
 FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(SYNTH_MACRO_LEF) $(SYNTH_MACRO_LIB) $(PLATFORM_DIR)/setRC.tcl
@@ -63,7 +90,7 @@ ifeq ($(BLOCK),irf_top)
 PARTITION_VIEWS := $(PLACED_VIEWS_irf_top) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_TYP) $(MACRO_LIB_FAST) \
   $(MACRO_GDS)
 $(PARTITION_VIEWS): FORCE
-	$(MAKE) BLOCK=irf_carrier build/irf_carrier/$(notdir $@)
+	$(MAKE) BLOCK=irf_carrier VARIANT= build/irf_carrier/$(notdir $@)
 
 $(addprefix $(OUT)/,2_floorplan.inputs 3_place.inputs 3_place.func.inputs 3_place.shift.inputs): \
   $(MACRO_LEF) $(MACRO_LIB_SLOW)
@@ -94,7 +121,7 @@ define inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-$(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) FORCE
+$(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) $(if $(VARIANT),$(PATCHED_$(VARIANT))) FORCE
 	$(call inputs,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES) $(SYNTH_KIT_FILES),$(SYNTH_VERSION))
 
 $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
@@ -149,8 +176,21 @@ $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
 $(OUT)/5_2_route.inputs: $(OUT)/5_1_grt.odb FORCE
 	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
 
+ifeq ($(VARIANT),)
 $(OUT)/5_3_fill.inputs: $(OUT)/5_2_route.odb FORCE
 	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+else
+# The ECO starts from release 1.1's routed top, as its own flow builds it,
+# and stands in for fill.
+ECO_START := build/$(BLOCK)/6_final.odb
+ECO_SCRIPT := eco/$(VARIANT)/eco.tcl
+
+$(ECO_START): FORCE
+	$(MAKE) BLOCK=$(BLOCK) VARIANT= $@
+
+$(OUT)/5_3_fill.inputs: $(ECO_START) FORCE
+	$(call inputs,$< $(ECO_SCRIPT) $(LATE_FILES),$(LAYOUT_VERSION))
+endif
 
 $(OUT)/6_final.inputs: $(OUT)/5_3_fill.odb FORCE
 	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
@@ -167,8 +207,14 @@ $(OUT)/5_2_route.odb: private THREADS := $(or $(ROUTE_THREADS_$(BLOCK)),$(THREAD
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.inputs
 	CORNERS='slow fast' $(call layout_stage,flow/lib/route.tcl,$(OUT)/5_1_grt.odb,$(OUT)/5_2_route)
 
+ifeq ($(VARIANT),)
 $(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.inputs
 	CORNERS=slow $(call layout_stage,flow/lib/fill.tcl,$(OUT)/5_2_route.odb,$(OUT)/5_3_fill)
+else
+$(OUT)/5_3_fill.odb: private THREADS := $(or $(ROUTE_THREADS_$(BLOCK)),$(THREADS))
+$(OUT)/5_3_fill.odb: $(OUT)/5_3_fill.inputs
+	CORNERS='slow fast' $(call layout_stage,$(ECO_SCRIPT),$(ECO_START),$(OUT)/5_3_fill)
+endif
 
 $(OUT)/6_final.odb: $(OUT)/6_final.inputs
 	CORNERS='slow fast' $(call layout_stage,flow/lib/finish.tcl,$(OUT)/5_3_fill.odb,$(OUT)/6_final)
@@ -272,6 +318,16 @@ equiv: $(OUT)/3_place.odb
 equiv-final: $(OUT)/6_final.v
 	$(call equiv_check,$(OUT)/6_final.v,$(OUT)/1_synth.stages,$(OUT)/equiv_final)
 
+# The ECO's netlist against the RTL of release 1.1 must fail, with the mask
+# registers unmatched.
+RELEASE_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(BLOCK).json)
+
+.PHONY: equiv-unpatched
+equiv-unpatched: export RTL_FILES := $(RELEASE_RTL_FILES)
+equiv-unpatched: $(OUT)/6_final.v
+	$(call equiv_differs,$(OUT)/6_final.v,build/$(BLOCK)/1_synth.stages,$(OUT)/equiv_unpatched,sum_exclude)
+	@echo "equiv-unpatched: $(OUT)/6_final.v is not proved equal to the release 1.1 RTL, as it must not be"
+
 # CI places the partition alone, so the top is judged on its synthesized
 # netlist, with the placed partition's views.
 EARLY_IN_irf_top := $(OUT)/1_synth.v
@@ -323,6 +379,7 @@ HIER_OUT ?= build/hier
 HIER_ESTIMATE ?= 0
 HIER_PARTITIONS := u_carrier0 u_carrier1 u_carrier2 u_carrier3
 HIER_SDC := constraints/irf_top.sdc
+HIER_DESIGN ?= designs/irf_top.json
 
 ifeq ($(HIER_ESTIMATE),1)
 HIER_TOP_SPEF := $(HIER_OUT)/top_estimated.spef
@@ -387,6 +444,7 @@ idle-power: export POWER_PARTITION_SPEF := $(HIER_PARTITION).spef
 idle-power: export POWER_PARTITIONS := $(HIER_PARTITIONS)
 idle-power: export POWER_SRAM_LIB_TYP := $(SRAM_LIB_TYP)
 idle-power: export POWER_SCOPE := irf_tb dut
+idle-power: export POWER_DESIGN := $(HIER_DESIGN)
 idle-power: export POWER_IDLE_LIMIT := 0.15
 idle-power: export POWER_ANNOTATED_MIN := 0.90
 idle-power: $(HIER_ESTIMATE_STEP)
@@ -424,12 +482,16 @@ bus-plan:
 VIEW_CORNERS := slow typ fast
 
 .PHONY: view-checks
+VIEWS_irf_carrier ?= build/irf_carrier
+VIEWS_irf_top ?= build/irf_top
+
 view-checks:
 	@status=0; for level in irf_carrier irf_top; do \
-	  python3 scripts/check_lef.py build/$$level/6_final.lef build/$$level/6_final.def | tail -n 1 || status=1; \
+	  views=$$(case $$level in irf_top) echo $(VIEWS_irf_top);; *) echo $(VIEWS_irf_carrier);; esac); \
+	  python3 scripts/check_lef.py $$views/6_final.lef $$views/6_final.def | tail -n 1 || status=1; \
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(HIER_OUT)/views/$$level.$$corner.log; mkdir -p $(HIER_OUT)/views; \
-	    BLOCK=$$level CORNER=$$corner WORK_DIR=$(HIER_OUT)/views/$$level.$$corner \
+	    BLOCK=$$level CORNER=$$corner WORK_DIR=$(HIER_OUT)/views/$$level.$$corner VIEWS_DIR=$$views \
 	      MACRO_LEF= MACRO_LIB_SLOW= MACRO_LIB_TYP= MACRO_LIB_FAST= \
 	      openroad -exit -no_init -no_splash scripts/check_liberty.tcl > $$log 2>&1 || status=1; \
 	    grep '^liberty:' $$log || { tail -n 5 $$log; status=1; }; \
@@ -562,27 +624,33 @@ antenna-strict-bad:
 	grep -q 'antenna: FAIL, .*violation' $(CASES_DIR)/antenna/check.log
 
 # sign-off of every level
-# Every level is rebuilt to GDS from the sources, then the sign-off command
-# and the project's own checks run on the final databases. All of them run,
-# whatever fails, and the target fails if any did.
+# Release 1.1 is rebuilt to GDS at both levels from the sources, and release
+# 1.2 by the ECO on its routed top. The sign-off command judges all three,
+# and the project's own checks judge the hierarchy of release 1.2. All of
+# them run, whatever fails, and the target fails if any did.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+ECO_TOP := build/irf_top_sum_mask
 FINAL_SCAN_irf_carrier := build/irf_carrier/6_final.v
-FINAL_SCAN_irf_top := build/irf_top/6_final.v build/irf_carrier/6_final.v
+FINAL_SCAN_irf_top := $(ECO_TOP)/6_final.v build/irf_carrier/6_final.v
+ECO_CHECKS := HIER_TOP=$(ECO_TOP)/6_final HIER_DESIGN=designs/irf_top_sum_mask.json VIEWS_irf_top=$(ECO_TOP) \
+  ANTENNA_GDS=$(ECO_TOP)/6_final.gds CLOCK_METRICS_DB=$(ECO_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl
 
 .PHONY: signoff
 signoff:
 	$(MAKE) BLOCK=irf_carrier views routed-picture
 	$(MAKE) BLOCK=irf_top views routed-picture
+	$(MAKE) BLOCK=irf_top VARIANT=sum_mask patched views routed-picture
 	@status=0; \
-	for level in irf_carrier irf_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	for config in irf_carrier irf_top irf_top_sum_mask; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
-	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=build/irf_top/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=$(ECO_TOP)/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
-	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" || status=1; \
+	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" SCAN_STITCH_LOG=$(ECO_TOP)/5_3_fill.log || status=1; \
+	$(MAKE) BLOCK=irf_top VARIANT=sum_mask equiv-final equiv-unpatched || status=1; \
 	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict clock-metrics check-cases; do \
-	  $(MAKE) $$check || status=1; \
+	  $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,7 @@ set -u
 out=$1
 top_netlist=$2
 partition_netlist=$3
-design=designs/irf_top.json
+design=${POWER_DESIGN:-designs/irf_top.json}
 bench=${POWER_BENCH:-$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $design)}
 
 fail() {
