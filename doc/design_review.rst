@@ -138,3 +138,95 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - Lane slot 3 is tied only at ``u_carrier1`` to ``u_carrier3``, and
        all four slots of ``u_carrier0`` come from the crossbar.
      - every run (carrier 3 compared with the model)
+
+Sum exclusion (release 1.2)
+---------------------------
+
+The change that makes ``CFG_CONTROL`` bits 4 to 1 the mask ``sum_exclude``
+was reviewed from the specification and the change alone, before its RTL
+patch was written, by working cases through them: sweep boundaries at the
+minimum trigger spacing, early triggers, rejected headers, missing bins,
+reset in mid-sweep, and scan and clocking of the new registers. Rows E1 to
+E8 give what was found and how release 1.2 answers it. The runs named are
+those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Header B is accepted at beat T_A + 15, 16 beats after trigger T_A,
+       before bin 0 of sweep A leaves in cycle T_A + 19. A single copy
+       taken at header acceptance sums all of sweep A with B's mask, and
+       back-to-back sweeps of any length show the fault on their last bins.
+     - serious
+     - The mask follows the other configuration registers to a sweep copy
+       taken with bin 0 at the crossbar. The combiner takes its own copy
+       from it 12 cycles later, as bin 0 nears the capture stage, and the
+       next bin 0 reaches the crossbar at least 16 cycles after the first.
+       The adder uses the combiner's copy.
+     - ``exclude_timing`` (eight sweeps 16 beats apart, each with its own
+       mask, and early ends after 301, 200 and 17 bins)
+   * - E2
+     - A write made between sweeps is lost if the pending mask is clocked by
+       a clock that stops with no sweep active.
+     - serious
+     - Every mask register is on the ungated top clock.
+     - ``exclude`` (a write and a rejected header in an idle gap). A write
+       in the cycle of the standby clear is not run.
+   * - E3
+     - The decoder is in the west top and the combiner at the east end. The
+       configuration chain through the partitions has no spare bit.
+     - serious
+     - The mask never enters a partition. The sweep copies stand with the
+       configuration registers, and each mask bit crosses the die along the
+       south strip beside the repeaters of the crossbar's bin 0 flag to the
+       combiner's copy. The mask gates the adder's inputs in the sum cycle,
+       so L stays 19.
+     - sign-off timing of the top, ``workload`` latency 19 for every
+       carrier
+   * - E4
+     - After a reset in mid-sweep, a copy that is not reset sums the first
+       sweep with an old or unknown mask.
+     - serious
+     - Every mask register is reset to 0 asynchronously with the other
+       configuration registers.
+     - ``exclude_timing`` (reset with one mask applied and another pending,
+       a write on the first beat after release, then a header on the first
+       beat with ``out_ready`` high), ``make xprop`` on the patched RTL
+   * - E5
+     - A ``CFG_CONTROL`` word that interrupts a header gives one
+       ``out_error`` pulse, and the change does not say whether the write is
+       taken.
+     - serious
+     - The word is discarded with the header and changes no pending copy,
+       as release 1.1 does with bit 0.
+     - ``exclude`` (a write that interrupts a header)
+   * - E6
+     - The new registers are left off the scan chains, or the test program
+       keeps the old chain lengths.
+     - minor
+     - The mask registers are scan flops on the top's chain 0, which grows
+       from 1,804 to 1,820 flops. They are reset from the pin in
+       ``test_mode`` like the other top registers.
+     - ``make scan-sim`` on the routed netlist of release 1.2
+   * - E7
+     - "To the end of the first sweep" reads as one sweep only, and a
+       release 1.1 style write of 0x0001 now clears the mask.
+     - minor
+     - The mask holds until the next write, whether or not the filter is
+       enabled, and each write sets the enable and all four mask bits.
+     - ``exclude`` (mask 0 again after a write of zeros), ``config``
+       (0x1FE1 keeps every carrier in the sum)
+   * - E8
+     - The interface page still calls the other ``CFG_CONTROL`` bits
+       ignored and sums every value that is present.
+     - minor
+     - The interface and the specification give the ``sum_exclude``
+       register and a sum of the values present and not excluded.
+     - the documents of release 1.2

@@ -71,13 +71,13 @@ Top ports
      - out
      - 4
      - Bit c is high when carrier c's bin was missing. Its value field is
-       then zero and it is left out of the sum.
+       then zero and it adds nothing to the sum.
    * - ``out_data[63:0]``
      - out
      - 64
      - Bits 12c+11 to 12c carry carrier c's filtered value, bits 63 to 48
-       the sum of the values that are present. Zero while ``out_valid``
-       is low.
+       the sum of the values that are present, less those of the carriers
+       in ``sum_exclude``. Zero while ``out_valid`` is low.
    * - ``out_ready``
      - out
      - 1
@@ -126,7 +126,8 @@ the same beat are ordinary samples.
      - Bits 3 to 0 give the rank K, 1 to ``WINDOW``.
    * - 6
      - ``CFG_CONTROL``
-     - Bit 0 enables the filter. Other bits are ignored.
+     - Bit 0 enables the filter. Bits 4 to 1 give ``sum_exclude[3:0]``
+       (release 1.2). Bits 12 to 5 are ignored.
    * - 7
      - reserved
      - Rejected.
@@ -178,12 +179,25 @@ all four carriers.
      - 1
      - 1
      - With 0 every sample passes unchanged. History is kept either way.
+   * - sum_exclude
+     - 4
+     - 0
+     - With bit c set, carrier c is left out of the sum on
+       ``out_data[63:48]``. Its value, its ``out_missing`` bit and the rest
+       of the output word are unchanged. Release 1.2.
 
 A write changes a pending copy. The pending copy is taken over when a
 header is accepted, and each carrier applies it from its own bin 0 of that
 sweep to the end of the sweep. A write therefore applies from the first
 sweep whose header starts after the write beat, and never part way
-through a sweep.
+through a sweep. A rejected header takes nothing over. ``sum_exclude``
+follows the same rule and switches for all four carriers in the output
+cycle of bin 0. A value holds until the next write, and every
+``CFG_CONTROL`` write sets the enable and all four mask bits together.
+
+Software that wrote ones into bits 4 to 1 of ``CFG_CONTROL`` before release
+1.2, where they were ignored, now leaves those carriers out of the sum.
+Software that wrote zeros there sees no change.
 
 Timing at the ports
 -------------------
@@ -212,6 +226,18 @@ When requests meet
    * - Configuration write during a sweep
      - The sweep in progress keeps its configuration. The write applies
        from the next accepted header.
+   * - ``sum_exclude`` write, then headers 16 beats apart
+     - Each sweep's bins are summed with the mask pending at its own
+       header's acceptance, up to the last bin of the sweep, although the
+       next header is accepted before the first sweep's bin 0 leaves.
+   * - ``sum_exclude`` write, then a rejected header
+     - Nothing is applied. The next accepted header applies the write.
+   * - ``CFG_CONTROL`` word inside a header
+     - The header is rejected with ``out_error`` and the word is discarded
+       with it, so no pending copy changes.
+   * - Missing bin of an excluded carrier
+     - ``out_missing`` is set and the value field is zero as for any missing
+       bin. The sum is unaffected.
    * - Header during a sweep
      - Its words ride the packet channel while bins continue. If it is
        accepted, its trigger ends the current sweep early as above. If it is

@@ -179,6 +179,20 @@ top's own record of the sweep, so a missing bin 0 still marks the sweep
 start. ``out_missing[c]`` marks a carrier whose bin was missing. Its value
 field is zero and it adds nothing to the sum.
 
+From release 1.2 a carrier in ``sum_exclude`` is left out of the sum as
+well, while its value and ``out_missing`` bit are unchanged. The mask has
+pending, header and sweep copies in the top's configuration registers like
+the other settings, the sweep copy being taken with bin 0 at the crossbar.
+The combiner takes a fourth copy from the sweep copy 12 cycles later, in the
+cycle before bin 0 is captured, and sums with it until the next sweep's bin
+0. The next header can be accepted 16 beats after a trigger, before the
+first sweep's bin 0 is summed, so a copy taken at header acceptance would
+be overwritten too early. The next bin 0 reaches the crossbar at least 16
+cycles after the first, so the combiner's copy is taken before the sweep
+copy changes. The four bits cross the die along the south strip with the
+bin 0 flag, and the adder's inputs are gated in the sum cycle, so L is
+unchanged.
+
 Latency
 -------
 
