@@ -49,7 +49,7 @@ export LAYOUT_HOOKS := tools/hooks
 HOOK_FILES := $(wildcard tools/hooks/*.tcl)
 
 # every tool that the flow and the checks call
-TOOLS := gatesyn laypnr eqcheck poppy openroad signoff klayout python3
+TOOLS := gatesyn laypnr eqcheck poppy openroad signoff klayout python3 patch
 
 .PHONY: tools-check
 tools-check:
