@@ -305,6 +305,21 @@ clock-picture: $(OUT)/4_cts.def
 	  openroad -no_init -no_splash -gui scripts/clock_picture.tcl >> $(OUT)/clock-picture.log 2>&1
 	@for image in $(CLOCK_PICTURES); do [ -s $$image ] || { tail -n 20 $(OUT)/clock-picture.log; exit 1; }; done
 
+# the cells that the release 1.2 ECO added, over the whole die, the west
+# top's configuration registers and the east end, for the run records
+ECO_PICTURE_DIR := build/irf_top_sum_mask
+ECO_PICTURE_AREAS := die: west:480,700,780,1200 east:6950,350,7361,1250
+.PHONY: eco-picture
+eco-picture: export MACRO_LEF := $(MACRO_LEF_irf_top)
+eco-picture: build/irf_top_sum_mask/6_final.def build/irf_top/6_final.def
+	@for view in $(ECO_PICTURE_AREAS); do \
+	  name=$${view%%:*}; area=$$(echo $${view#*:} | tr , ' '); \
+	  DEF=$(ECO_PICTURE_DIR)/6_final.def START_DEF=build/irf_top/6_final.def IMAGE=$(ECO_PICTURE_DIR)/eco-$$name.png \
+	    AREA="$$area" RESOLUTION=$$( [ -z "$$area" ] && echo 2 || echo 0.5) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -gui scripts/eco_picture.tcl > $(ECO_PICTURE_DIR)/eco-picture.log 2>&1; \
+	  [ -s $(ECO_PICTURE_DIR)/eco-$$name.png ] || { tail -n 20 $(ECO_PICTURE_DIR)/eco-picture.log; exit 1; }; \
+	done; grep '^added cells' $(ECO_PICTURE_DIR)/eco-picture.log
+
 CHECK_DEF ?= $(OUT)/3_place.def
 CHECK_SCRIPT_irf_top := scripts/check_top_floorplan.tcl
 CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
@@ -364,7 +379,7 @@ scan-sim:
 	sh scripts/scan_sim.sh $(BLOCK) $(OUT)/scan $(SCAN_STITCH_LOG) $(SCAN_NETLIST)
 
 # proofs that the surviving mutants change nothing at the ports
-formal:
+formal: $(PATCHED_sum_mask)
 	FORMAL_BUILD=$(abspath build/formal) bash formal/run.sh
 
 # hierarchical checks

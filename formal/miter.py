@@ -34,14 +34,19 @@ equiv_status
 
 
 def make_copy(target, files, patches):
+    # a design's files land in rtl/ of the copy, wherever the design keeps
+    # them, so that one patch serves the locked RTL and a patched copy alike
     if target.exists():
         shutil.rmtree(target)
     (target / "rtl").mkdir(parents=True)
+    copies = []
     for name in files:
-        shutil.copy(MODELS.get(name, ROOT / name), target / name)
+        local = pathlib.Path("rtl") / pathlib.Path(name).name
+        shutil.copy(MODELS.get(str(local), ROOT / name), target / local)
+        copies.append(target / local)
     for patch in patches:
         subprocess.run(["patch", "-s", "-p1", "-d", str(target), "-i", str(patch)], check=True)
-    return [str(target / name) for name in files] + [str(path) for path in CELL_MODELS]
+    return [str(path) for path in copies] + [str(path) for path in CELL_MODELS]
 
 
 def read_script(top, files, name, evert):
@@ -169,6 +174,7 @@ def write_miter(ports, original, registers, state, unproven, environment, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["irf_carrier", "irf_top"], required=True)
+    parser.add_argument("--design", help="the design file's name, by default the level's")
     parser.add_argument("--patch", type=pathlib.Path)
     parser.add_argument("--abstraction", type=pathlib.Path, action="append", default=[])
     parser.add_argument("--reference", type=pathlib.Path)
@@ -180,7 +186,7 @@ def main():
     reference = [args.reference.resolve()] if args.reference else []
     evert = directive(args.sby, "evert")
 
-    design = json.loads((ROOT / "designs" / f"{args.level}.json").read_text())
+    design = json.loads((ROOT / "designs" / f"{args.design or args.level}.json").read_text())
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
 

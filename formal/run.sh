@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${FORMAL_BUILD:-$root/build/formal}
 jobs=${FORMAL_JOBS:-2}
 
-# name, level, abstraction patch, expected result
+# name, level, abstraction patch, expected result, design when not the level's
 proofs="
 sweep_threshold_load   irf_carrier read_gate_enable pass
 sweep_enable_load      irf_carrier read_gate_enable pass
@@ -19,14 +19,16 @@ bank0_enable_high      irf_carrier read_gate_enable pass
 forward_first2_high_partition irf_carrier read_gate_enable pass
 forward_first2_high    irf_top     -                pass
 forward_first0_high    irf_carrier read_gate_enable fail
+header_exclude_reset   irf_top     -                pass irf_top_sum_mask
 "
 
 selected=" $* "
 
 run_one() {
-  local name=$1 level=$2 abstraction=$3
+  local name=$1 level=$2 abstraction=$3 design=$4
   local out=$build/$name
   local options=(--level "$level" --sby "$root/formal/proofs/$name.sby" --out "$out")
+  [ -n "$design" ] && options+=(--design "$design")
   [ "$abstraction" != - ] && options+=(--abstraction "$root/formal/patches/$abstraction.patch")
   [ -f "$root/formal/patches/$name.patch" ] && options+=(--patch "$root/formal/patches/$name.patch")
   [ -f "$root/formal/patches/$name.reference.patch" ] && options+=(--reference "$root/formal/patches/$name.reference.patch")
@@ -45,10 +47,10 @@ run_one() {
 
 mkdir -p "$build"
 running=0
-while read -r name level abstraction expected; do
+while read -r name level abstraction expected design; do
   [ -z "$name" ] && continue
   [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
-  run_one "$name" "$level" "$abstraction" &
+  run_one "$name" "$level" "$abstraction" "$design" &
   running=$((running + 1))
   if [ "$running" -ge "$jobs" ]; then
     wait -n
@@ -58,7 +60,7 @@ done <<< "$proofs"
 wait
 
 failed=0
-while read -r name level abstraction expected; do
+while read -r name level abstraction expected design; do
   [ -z "$name" ] && continue
   [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
   read -r status seconds < "$build/$name.status"

@@ -13,17 +13,19 @@ def = "build/irf_top_sum_mask/6_final.def"
 gds = "build/irf_top_sum_mask/6_final.gds"
 
 # The ECO keeps release 1.1's placement, pins and clock tree. Its new
-# registers hang on existing leaves of the ungated tree.
+# registers hang on three new leaf buffers, each on a spare load of an
+# existing buffer of the ungated tree.
 [frozen]
 start = "build/irf_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "clkbuf_eco_*",                         # new leaf buffer of the mask registers
   "u_config_registers.pending_exclude*",  # new register on the tree
   "u_config_registers.header_exclude*",   # new register on the tree
   "u_config_registers.cfg_exclude*",      # new register on the tree
   "u_combiner.sum_exclude*",              # new register on the tree
 ]
-reason = "the mask registers of the release 1.2 ECO are new sinks on existing leaves of the ungated tree"
+reason = "the sixteen mask registers of the release 1.2 ECO and the three leaf buffers that clock them are new on the ungated tree, whose other cells, places and sinks stay as release 1.1 built them"
 
 # The sum mask's directed runs. The release bench holds the twelve runs
 # that the sign-off allows, so these run as a second bench of the same top.

@@ -109,9 +109,7 @@ proc source_near {flop source} {
 # fanout
 # Liberty allows eight loads on a pin. A new load goes on the nearest copy
 # of its signal (the signal's net or a net behind buffers on it) that has a
-# load to spare, and where none has, on a new buffer from the nearest copy
-# that can take one. Clock pins take only an existing leaf of the ungated
-# tree.
+# load to spare.
 set max_fanout 8
 
 proc loads_of {net} {
@@ -197,11 +195,18 @@ proc nearest_spare {copies inst} {
   return [list $best $best_distance]
 }
 
-# A copy further than this from the new load feeds a new buffer beside it,
-# which the loads that follow can share.
+# Loads are joined once the new cells are legalized, so that each takes the
+# copy nearest to where its cell landed. A copy further than
+# fanout_reach from the load feeds a new buffer beside it, which the loads
+# that follow can share.
+set deferred {}
+proc attach_load {inst pin net} {
+  lappend ::deferred [list load $inst $pin $net]
+}
+
 set fanout_reach 100.0
 set fanout_buffers 0
-proc attach_load {inst pin net} {
+proc join_load {inst pin net} {
   lassign [nearest_spare [copies_of $net] $inst] copy copy_distance
   if {$copy eq "NULL"} {
     error "eco: no copy of [$net getName] can take a load for [$inst getName]/$pin"
@@ -215,46 +220,25 @@ proc attach_load {inst pin net} {
   attach $inst $pin $copy
 }
 
-# leaves of the ungated tree: nets driven by clock buffers whose way up to
-# the clock port passes no gate
-proc ungated_leaves {near radius} {
-  set leaves {}
-  lassign [$near getLocation] x0 y0
-  set reach [expr {round($radius * $::dbu)}]
-  foreach inst [$::block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {abs($x - $x0) > $reach || abs($y - $y0) > $reach} {
-      continue
-    }
-    set leaf [[$inst findITerm CLK] getNet]
-    if {$leaf eq "NULL" || [lsearch -exact $leaves $leaf] >= 0} {
-      continue
-    }
-    set net $leaf
-    while 1 {
-      if {[llength [$net getBTerms]]} {
-        lappend leaves $leaf
-        break
-      }
-      set driver [driver_of $net]
-      if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
-        break
-      }
-      set net [pin_net [$driver getInst] A]
-    }
+# clock
+# Each group of new registers gets a leaf of its own, on the spare load of
+# the parent of its reference register's leaf. Loads added to the existing
+# leaves made those leaves up to 70 ps later and moved their registers away
+# from the registers that they exchange data with. The new registers land up
+# to 200 um apart, and a copy of the leaf buffer (sg13g2_buf_8) left the
+# fast corner's skew at 0.101 ns where sg13g2_buf_16 gave 0.099 ns.
+proc new_leaf {name near} {
+  set leaf [pin_net $near CLK]
+  set leaf_buffer [[driver_of $leaf] getInst]
+  set parent [pin_net $leaf_buffer A]
+  if {[loads_of $parent] >= $::max_fanout} {
+    error "eco: the parent of [$leaf getName] has no load to spare"
   }
-  return $leaves
-}
-
-proc attach_clock {inst near} {
-  set leaf [lindex [nearest_spare [ungated_leaves $near 130.0] $inst] 0]
-  if {$leaf eq "NULL"} {
-    error "eco: no leaf of the ungated tree near [$near getName] can take [$inst getName]"
-  }
-  attach $inst CLK $leaf
+  set net [new_net "clknet_eco_$name"]
+  $net setSigType [$leaf getSigType]
+  new_cell sg13g2_buf_16 "clkbuf_eco_$name" $leaf_buffer [list A $parent X $net]
+  puts "eco: leaf clknet_eco_$name beside [$leaf getName], from [$parent getName]"
+  return $net
 }
 
 # start cells
@@ -343,15 +327,15 @@ proc cross_die {bit net} {
 # mask registers
 # Pending, header and sweep copies as for the other configuration registers,
 # and a fourth copy at the combiner, taken as bin 0 nears the capture stage.
-proc mask_register {base bit next hold_select data near} {
+proc mask_register {base bit next hold_select data near leaf} {
   set register [format {%s\[%d\]} $base $bit]
   set q [new_net $register]
   set d [new_net "${base}_${bit}_next"]
-  set flop [new_cell sg13g2_sdfrbpq_1 "$register\$_DFFE_PP0P_" $near [list D $d Q $q]]
-  attach_clock $flop $near
+  set flop [new_cell sg13g2_sdfrbpq_1 "$register\$_DFFE_PP0P_" [[driver_of $leaf] getInst] \
+    [list D $d Q $q CLK $leaf]]
   attach_load $flop RESET_B [pin_net $near RESET_B]
   attach_load $flop SCE [pin_net $near SCE]
-  set select [new_cell sg13g2_mux2_1 "${base}_${bit}_select" $near [list X $d]]
+  set select [new_cell sg13g2_mux2_1 "${base}_${bit}_select" $flop [list X $d]]
   if {$hold_select} {
     attach_load $select A0 $data
     attach $select A1 $q
@@ -363,17 +347,21 @@ proc mask_register {base bit next hold_select data near} {
   return $flop
 }
 
+set control_leaf [new_leaf control $pending_anchor]
+set sweep_leaf [new_leaf sweep $sweep_anchor]
+set combiner_leaf [new_leaf combiner $combiner_anchor]
 set control_flops {}
 set combiner_flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set value [net_named "u_input_register.packet_word\[[expr {$bit + 1}]\]"]
-  set pending [mask_register u_config_registers.pending_exclude $bit $control_write_n 1 $value $pending_anchor]
+  set pending [mask_register u_config_registers.pending_exclude $bit $control_write_n 1 $value \
+    $pending_anchor $control_leaf]
   set header [mask_register u_config_registers.header_exclude $bit $header_accepted 0 \
-    [pin_net $pending Q] $header_anchor]
+    [pin_net $pending Q] $header_anchor $control_leaf]
   set sweep [mask_register u_config_registers.cfg_exclude $bit $read_first 0 \
-    [pin_net $header Q] $sweep_anchor]
+    [pin_net $header Q] $sweep_anchor $sweep_leaf]
   set sum [mask_register u_combiner.sum_exclude $bit $bin0_near_capture 0 \
-    [cross_die $bit [pin_net $sweep Q]] $combiner_anchor]
+    [cross_die $bit [pin_net $sweep Q]] $combiner_anchor $combiner_leaf]
   lappend control_flops $pending $header $sweep
   lappend combiner_flops $sum
 }
@@ -531,6 +519,22 @@ foreach inst $added {
   }
 }
 puts "eco: $far new cells placed more than 20 um from their reference cells"
+
+# loads where the cells landed, then the fanout buffers legalized with every
+# other cell held
+foreach item $deferred {
+  join_load {*}[lrange $item 1 end]
+}
+set held {}
+foreach inst [dict keys $wanted] {
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: $fanout_buffers fanout buffers"
 foreach inst $start_cells {
   $inst setPlacementStatus PLACED
 }
