@@ -4,18 +4,22 @@ Integration notes
 ``irf_top`` is handed over as a hard block of 7,361.28 um by 1,534.68 um.
 It holds four copies of the hardened partition ``irf_carrier`` with four
 2048 x 64 SRAMs each, and is clocked by one clock, ``clk_video``, at
-86.4 MHz in functional use and 25 MHz in scan shift. This is release 1.1.
-The top's figures below come from run 8 (``runs/008-clock-tree.rst``) and
-the partition's from run 6 (``runs/006-closure.rst``), whose layout is
-unchanged. The release run, run 9, rebuilt the same layouts and views and
-read the same figures.
+86.4 MHz in functional use and 25 MHz in scan shift. This is release 1.2,
+release 1.1 with the ECO that adds ``sum_exclude`` (``doc/interface.rst``).
+The top's figures below come from run 10 (``runs/010-sum-mask-eco.rst``)
+where the ECO changed them, and otherwise from run 8
+(``runs/008-clock-tree.rst``). The partition's come from run 6
+(``runs/006-closure.rst``), whose layout is unchanged.
 
 Hand-off views
 --------------
 
 ``make views BLOCK=irf_carrier`` and ``make views BLOCK=irf_top`` build
-every view from the sources, the partition first. ``make signoff`` builds
-both.
+every view of release 1.1 from the sources, the partition first, and
+``make views BLOCK=irf_top VARIANT=sum_mask`` builds release 1.2's top from
+release 1.1's routed top. ``make signoff`` builds all of them. Release 1.2
+hands off the partition's views and the views of
+``build/irf_top_sum_mask``.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +28,22 @@ both.
      - ``irf_top``
      - ``irf_carrier``
    * - GDS
-     - ``build/irf_top/6_final.gds``, partitions and SRAMs merged in
+     - ``build/irf_top_sum_mask/6_final.gds``, partitions and SRAMs merged in
      - ``build/irf_carrier/6_final.gds``, SRAMs merged in
    * - abstract LEF
-     - ``build/irf_top/6_final.lef``
+     - ``build/irf_top_sum_mask/6_final.lef``
      - ``build/irf_carrier/6_final.lef``
    * - Liberty, slow, typical, fast
-     - ``build/irf_top/6_final_{slow,typ,fast}.lib``
+     - ``build/irf_top_sum_mask/6_final_{slow,typ,fast}.lib``
      - ``build/irf_carrier/6_final_{slow,typ,fast}.lib``
    * - netlist
-     - ``build/irf_top/6_final.v``
+     - ``build/irf_top_sum_mask/6_final.v``
      - ``build/irf_carrier/6_final.v``
    * - SPEF (nominal extraction rules)
-     - ``build/irf_top/6_final.spef``
+     - ``build/irf_top_sum_mask/6_final.spef``
      - ``build/irf_carrier/6_final.spef``
    * - SDC, functional and shift
-     - ``build/irf_top/6_final.{func,shift}.sdc``
+     - ``build/irf_top_sum_mask/6_final.{func,shift}.sdc``
      - ``build/irf_carrier/6_final.{func,shift}.sdc``
 
 The corners are those of the PDK's libraries: slow 1.08 V and 125 C,
@@ -152,6 +156,39 @@ Power at the typical corner on the workload of the testbench is
 200.5 mW for the whole block, of which 48.1 mW is each
 partition's.
 
+Changes in release 1.2
+----------------------
+
+The pins, their order and the outline are release 1.1's, and the abstract
+LEF is the same file. The netlist, SPEF and GDS carry the ECO's 145 cells.
+The Liberty views keep every arc, and some of their figures move, at the
+slow corner most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - minimum period of ``clk_video``
+     - 6.705 to 7.474 ns
+     - up by 0.294 ns
+   * - ``test_mode`` setup
+     - up by 0.211 ns
+     - up by 0.079 ns
+   * - clock to ``out_ready``, ``out_data``, ``out_missing``
+     - up by at most 0.166 ns
+     - up by at most 0.021 ns
+
+The minimum period is the sum path, which now passes the gates that take
+the excluded carriers out of the adder's inputs (4.100 ns of slack at the
+slow corner at 86.4 MHz). The new leaf buffers of the mask registers load
+the tree above the leaves of some output registers, which moves their
+clock-to-output arcs. The setup and hold arcs of ``in_*`` move by less than
+0.01 ns. The port timing table under Clocking is release 1.1's (run 8), and
+the ``out_*`` figures of release 1.2 lie up to the amounts above later.
+Scan chain 0 has 16 more flops.
+
 Clocking
 --------
 
@@ -174,7 +211,8 @@ top's tree has three kinds of branch:
 The tree builder balances each partition pin by the insertion delay of the
 partition's Liberty view, so the partitions' registers line up with the
 top's. In ``test_mode`` every clock gate is transparent. The top's tree has
-1,416 buffers and puts 10 to 11 cells between the pin and a register.
+1,419 buffers, three of them the leaf buffers that release 1.2 adds for its
+mask registers, and puts 10 to 11 cells between the pin and a register.
 
 Insertion delay from the pin, as the sign-off measures it: the mean
 arrival at the registers that launch or capture at the ports, and the range
@@ -279,7 +317,7 @@ boundary.
      - Place
    * - 0 to 3
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - 1,804, 1,804, 1,804, 1,801
+     - 1,820, 1,804, 1,804, 1,801
      - top
    * - 4, 5
      - ``scan_in[5:4]``, ``scan_out[5:4]``

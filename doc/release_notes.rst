@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 (commit c9a8cf2) with one functional ECO on its
+routed top, built from commit RELEASE_COMMIT. Run RELEASE_RUN
+(``runs/RELEASE_RECORD``) built it from a clean checkout with an empty build
+folder and signed it off with ``make signoff``, which gave SIGNOFF PASS for
+``irf_carrier``, ``irf_top`` (release 1.1) and ``irf_top_sum_mask``
+(release 1.2). ``signoff run --release`` gave SIGNOFF PASS for all three on
+the same build. Run 10 (``runs/010-sum-mask-eco.rst``) records the ECO.
+
+What changed
+~~~~~~~~~~~~
+
+``CFG_CONTROL`` bits 4 to 1 are ``sum_exclude[3:0]``. With bit 1 + c set,
+carrier c is left out of the 16-bit sum on ``out_data[63:48]``, while its
+value, its ``out_missing`` bit and the rest of the output word are
+unchanged. The mask follows the other configuration registers: a write
+changes the pending copy, and the mask applies from bin 0 to the end of the
+first sweep whose header is accepted after the write, for all four carriers
+in the same output cycle. Its reset value is 0, so every carrier is in the
+sum.
+
+Software that writes zeros into bits 4 to 1, which release 1.1 ignored,
+sees no change. Software that wrote ones there now sees those carriers left
+out of the sum.
+
+The top's layout is release 1.1's with 145 cells added and none moved or
+removed: sixteen mask registers on three new leaf buffers, the gates that
+take the excluded carriers out of the adder's inputs, repeaters that carry
+the mask from the configuration registers to the combiner, and fanout
+buffers. Scan chain 0 grows from 1,804 to 1,820 flops. The pins, the pin
+order, the outline and the LEF are unchanged. The Liberty views move: at
+the slow corner the minimum period rises from 6.71 to 7.47 ns (the sum
+path through the new gates), ``test_mode`` setup by 0.21 ns and the
+clock-to-output arcs by up to 0.17 ns, since the new leaf buffers load the
+tree above the leaves of the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - top cells added by the ECO
+     - none
+     - 145
+   * - top clock buffers
+     - 1,416
+     - 1,419
+   * - skew between exchanging top registers, slow / fast
+     - 0.122 / 0.104 ns
+     - 0.128 / 0.099 ns
+   * - standard-cell power at full load, typical
+     - 37.74 mW
+     - 37.91 mW
+   * - the same with no sweep active
+     - 4.72 mW, 12.5%
+     - 4.82 mW, 12.7%
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The partition, its layout and views, and the locked RTL, testbench and
+constraints of release 1.1. The RTL, model and testbench of release 1.2 are
+the patches in ``eco/sum_mask/`` on top of them. ``make views
+BLOCK=irf_top`` still builds release 1.1's top, and ``make views
+BLOCK=irf_top VARIANT=sum_mask`` builds release 1.2's from it.
+
 Release 1.1
 -----------
 

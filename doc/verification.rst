@@ -240,3 +240,81 @@ Known weaknesses
 - Scan shift is simulated with zero delay, so it shows the chains' order
   and connectivity, not their hold timing, which the shift mode's timing
   covers.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``sum_exclude`` as an ECO, and its model and testbench
+changes are patches (``eco/sum_mask/model.patch``, ``tb.patch``) that
+``make patched`` applies to a copy of the locked files. Both were written
+from the specification change, apart from the RTL patch. The model keeps a
+pending, a header and a per-sweep copy of the mask with the other settings,
+leaves the excluded carriers out of the expected sum, and records each
+bin's mask so that a test can check which mask a sweep was summed with.
+
+Two release runs change. ``config`` wrote ``CFG_CONTROL`` 0x1FFF to show
+that the bits above the enable were ignored, which now excludes every
+carrier. It writes 0x1FE1 instead (bits 12 to 5 and the enable) and checks
+that the sweep keeps every carrier in the sum. The random runs write random
+bits 12 to 1 as before, so some of their sweeps now exclude carriers, and
+their expected sums follow the model. ``tb/irf_tb.sv`` can also place a
+write on the first beat with ``out_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``exclude``
+     - No write since reset, then each carrier excluded alone (each written
+       in mid-sweep of the sweep before), all four excluded (written on the
+       beat before the header, with bits 12 to 5 set), a write on the
+       trigger beat, a write followed by a header rejected for its length
+       and by one 15 beats after the trigger, then an accepted header, a
+       write that interrupts a header, a write and a rejected header in an
+       idle gap, and missing bins (bin 0 and a burst of 10 beats) on
+       excluded carriers. Masks 0, 1, 2, 4, 8, F, 5, A, 3, 3, 9 and 0 on the
+       planned sweeps.
+   * - ``exclude_timing``
+     - Eight sweeps with triggers 16 beats apart, each with its own mask,
+       written on the trigger beat or 4 or 9 beats after it. Early ends
+       after 301, 200 and 17 bins with the mask changing at each cut. A
+       3-cycle reset in mid-sweep with one mask applied and another
+       pending, a write on the first beat after release and a header on the
+       first beat with ``out_ready`` high. A second reset in mid-sweep and a
+       write on the first ready beat.
+
+Each run fails when its case is not reached: ``expect_exclude`` requires
+every planned sweep to have bins, the planned mask on every bin and no
+change of mask within the sweep, and every excluded carrier to be left out
+of the sum on every present bin. The data never holds a zero value, so
+every exclusion changes the sum. A model that applied the pending mask at
+once failed both runs.
+
+The release bench already holds the twelve runs that the sign-off's design
+check allows, so the two runs are an extra bench of the ECO's sign-off
+configuration (``signoff/irf_top_sum_mask.toml``). The bench check runs
+them with the other twelve. Coverage and mutants count them in a normal run
+but not with ``--release``, where the twelve runs alone must reach the
+bars: lines 100%, branches 99.3%, mutants 26 of 30 and 19 of 20 (run 10).
+The branch not reached is the ``test_mode`` arm of the reset synchronizer.
+
+Of the five survivors, four are those of release 1.1. The new one (27,
+bit 1 of ``header_exclude`` inverted) changes only the value that reset
+leaves in the header copy, which every accepted header overwrites before a
+sweep can take it. ``formal/run.sh header_exclude_reset`` proves it at the
+ports of the top with the invariant that no sweep has started while the two
+copies differ. With the bit flipped on every load instead, the same miter
+ended undecided and the run failed.
+
+The routed netlist of release 1.2 is proved equal to the patched RTL
+(``make equiv-final VARIANT=sum_mask``). Against release 1.1's RTL the
+check ends undecided with the 16 mask registers unmatched
+(``make equiv-unpatched VARIANT=sum_mask``), which the target requires. It
+does not find a counterexample, because no trace reaches a write of the
+mask within its search.
+
+Not run for release 1.2: a ``CFG_CONTROL`` write in the cycle of the
+standby clear (review row E2), and the two new runs on a netlist, since the
+sign-off's gate-level simulation takes the twelve runs of the design's own
+bench alone (24 runs on the synthesized and the routed netlist, run 10).
