@@ -161,6 +161,13 @@ gives the new figures.
 Timing and figures
 ------------------
 
+No hold or slew repair was needed after the route: the finished database
+shows no slew, capacitance or fanout violation, and its worst hold slack is
++0.144 ns at the fast corner. The release asked for the new registers on an
+existing leaf beside the combiner's registers. That was tried and gave up
+for the three new leaf buffers above, which the ``frozen`` check's list of
+exceptions names.
+
 Flow extraction of the finished database (the routed top's own report):
 
 .. list-table::

@@ -162,3 +162,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - 648,327
      - ``009-release-1.1.rst``
+   * - 10
+     - 4fcb299
+     - ``irf_top_sum_mask``
+     - ECO on run 9's routed top, SIGNOFF PASS
+     - +3.981
+     - 0
+     - +0.135
+     - 10 edges of one track, incremental
+     - 0
+     - 650,910
+     - ``010-sum-mask-eco.rst``
