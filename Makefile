@@ -578,6 +578,28 @@ clock-metrics-bad:
 	done; \
 	[ $$status -eq 0 ] && echo "clock metrics: the $$register damage is found at every corner"; exit $$status
 
+# directed runs on the netlists
+# The sum mask's two directed runs on the routed netlists of release 1.2,
+# which the sign-off's gate-level simulation leaves out, and on release
+# 1.1's top, where they must fail on the sum.
+GATE_RUNS := +test=exclude +test=exclude_timing
+GATE_RUNS_TOP ?= build/irf_top_sum_mask/6_final.v
+
+.PHONY: gate-runs gate-runs-bad
+gate-runs: $(PATCHED_sum_mask)
+	@sh scripts/gate_runs.sh $(HIER_OUT)/gate_runs designs/irf_top_sum_mask.json $(GATE_RUNS_TOP) \
+	  build/irf_carrier/6_final.v $(GATE_RUNS)
+
+gate-runs-bad: $(PATCHED_sum_mask)
+	@mkdir -p $(CASES_DIR)
+	@if sh scripts/gate_runs.sh $(CASES_DIR)/gate_runs designs/irf_top_sum_mask.json build/irf_top/6_final.v \
+	    build/irf_carrier/6_final.v +test=exclude > $(CASES_DIR)/gate_runs.log 2>&1; then \
+	  echo "gate-runs-bad: release 1.1's top passed the exclusion run"; exit 1; \
+	fi
+	@grep -q '^MISMATCH exclude: .*data' $(CASES_DIR)/gate_runs/test.exclude.log \
+	  || { echo "gate-runs-bad: release 1.1's top failed, but not on the output word"; exit 1; }
+	@echo "gate-runs-bad: release 1.1's top fails the exclusion run: $$(grep -m 1 '^MISMATCH' $(CASES_DIR)/gate_runs/test.exclude.log | cut -c1-100)"
+
 # hold margins
 # Each endpoint's hold slack on the flow's own extraction of the routed top
 # against the sign-off's, from the sign-off's fast-corner table; the repair
@@ -602,7 +624,7 @@ CASES_DIR := $(HIER_OUT)/cases
 LEF_DAMAGES := move layer obs
 
 .PHONY: check-cases view-checks-bad antenna-strict-bad
-check-cases: view-checks-bad antenna-strict-bad clock-metrics-bad
+check-cases: view-checks-bad antenna-strict-bad clock-metrics-bad gate-runs-bad
 
 view-checks-bad:
 	@$(call need,build/irf_carrier/6_final.lef build/irf_carrier/6_final.def build/irf_carrier/6_final_slow.lib)
@@ -665,7 +687,7 @@ signoff:
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" SCAN_STITCH_LOG=$(ECO_TOP)/5_3_fill.log || status=1; \
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask equiv-final equiv-unpatched || status=1; \
-	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict clock-metrics check-cases; do \
+	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict clock-metrics gate-runs check-cases; do \
 	  $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
 	exit $$status
