@@ -314,7 +314,12 @@ check ends undecided with the 16 mask registers unmatched
 does not find a counterexample, because no trace reaches a write of the
 mask within its search.
 
+The sign-off's gate-level simulation takes the twelve runs of the design's
+own bench alone (24 runs on the synthesized and the routed netlist, run 10).
+``make gate-runs`` runs the two new runs on the routed netlists of both
+levels of release 1.2, where both pass, and ``make gate-runs-bad`` on
+release 1.1's top, where ``exclude`` must fail on the output word (it does,
+at bin 0 of its first excluding sweep).
+
 Not run for release 1.2: a ``CFG_CONTROL`` write in the cycle of the
-standby clear (review row E2), and the two new runs on a netlist, since the
-sign-off's gate-level simulation takes the twelve runs of the design's own
-bench alone (24 runs on the synthesized and the routed netlist, run 10).
+standby clear (review row E2).

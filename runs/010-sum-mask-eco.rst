@@ -210,6 +210,9 @@ The project's checks on the hierarchy of release 1.2:
    clock skew slow: 0.1283 ns, limit 0.1 ns, OPEN, listed: ...
    clock skew fast: 0.0985 ns, limit 0.1 ns, PASS
    header_exclude_reset     irf_top      PASS     25s  ok
+   gate run +test=exclude: PASS in 3 s
+   gate run +test=exclude_timing: PASS in 2 s
+   gate-runs-bad: release 1.1's top fails the exclusion run: MISMATCH exclude: cycle 2734: sweep 1 bin 0: ...
 
 Equivalence: the routed netlist of release 1.2 against the patched RTL,
 ``EQUIVALENT (exit 0)``. Against release 1.1's RTL the check ends
