@@ -460,6 +460,7 @@ idle-power: export POWER_PARTITIONS := $(HIER_PARTITIONS)
 idle-power: export POWER_SRAM_LIB_TYP := $(SRAM_LIB_TYP)
 idle-power: export POWER_SCOPE := irf_tb dut
 idle-power: export POWER_DESIGN := $(HIER_DESIGN)
+idle-power: export POWER_CELLS ?=
 idle-power: export POWER_IDLE_LIMIT := 0.15
 idle-power: export POWER_ANNOTATED_MIN := 0.90
 idle-power: $(HIER_ESTIMATE_STEP)
@@ -670,8 +671,12 @@ SIGNOFF_FLAGS ?=
 ECO_TOP := build/irf_top_sum_mask
 FINAL_SCAN_irf_carrier := build/irf_carrier/6_final.v
 FINAL_SCAN_irf_top := $(ECO_TOP)/6_final.v build/irf_carrier/6_final.v
+ECO_CELLS := u_config_registers.pending_exclude* u_config_registers.header_exclude* \
+  u_config_registers.cfg_exclude* u_combiner.sum_exclude* u_combiner.sum_term_* u_combiner.value_present_* \
+  eco_fanout_* clkbuf_eco_*
 ECO_CHECKS := HIER_TOP=$(ECO_TOP)/6_final HIER_DESIGN=designs/irf_top_sum_mask.json VIEWS_irf_top=$(ECO_TOP) \
-  ANTENNA_GDS=$(ECO_TOP)/6_final.gds CLOCK_METRICS_DB=$(ECO_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl
+  ANTENNA_GDS=$(ECO_TOP)/6_final.gds CLOCK_METRICS_DB=$(ECO_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl \
+  POWER_CELLS="$(ECO_CELLS)"
 
 .PHONY: signoff
 signoff:

@@ -234,6 +234,25 @@ foreach run {sustained idle} {
   with_output_to_variable text {report_power -digits 4}
   puts $channel "\n$run\n$text"
 
+  # the share of named cells, such as those that an ECO added
+  if {[info exists ::env(POWER_CELLS)] && $::env(POWER_CELLS) ne ""} {
+    set named [get_cells $::env(POWER_CELLS)]
+    with_output_to_variable text {report_power -instances $named -digits 6}
+    set named_power 0.0
+    set count 0
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+          && [string is double -strict $total]} {
+        set named_power [expr {$named_power + $total}]
+        incr count
+      }
+    }
+    if {$count != [llength $named]} {
+      fail "the instance power report gives $count of [llength $named] named cells"
+    }
+    say [format "idle power: %s, %d named cells %.4f mW" $run $count [expr {$named_power * 1e3}]]
+  }
+
   if {$share < $annotated_min} {
     lappend failed [format "%s: %.1f%% of pins annotated, below %.0f%%" $run [expr {$share * 100}] [expr {$annotated_min * 100}]]
   }
