@@ -201,6 +201,10 @@ The project's checks on the hierarchy of release 1.2:
    scan irf_top: PASS in 1 s
    xprop rtl: PASS in 0 s
    xprop gates: PASS in 1 s
+   idle power: sustained window 71585 to 593052 ns, standard cells 37.910 mW, SRAMs 154.480 mW left out
+   idle power: sustained, 145 named cells 0.1089 mW
+   idle power: idle window 24074 to 371294 ns, standard cells 4.823 mW, SRAMs 0.025 mW left out
+   idle power: idle, 145 named cells 0.0882 mW
    idle power: idle over sustained 12.7%, limit 15%
    bus plan: PASS
    liberty: PASS irf_top slow, 164 ports, 327 figures compared, worst +0.001 ns on in_data[5] setup (0.050 allowed)
@@ -213,6 +217,13 @@ The project's checks on the hierarchy of release 1.2:
    gate run +test=exclude: PASS in 3 s
    gate run +test=exclude_timing: PASS in 2 s
    gate-runs-bad: release 1.1's top fails the exclusion run: MISMATCH exclude: cycle 2734: sweep 1 bin 0: ...
+
+Against release 1.1 (run 9), the top's standard-cell area rises by 2,583
+um2 (0.4%), all of it in the new cells, since no cell was resized. The
+standard-cell power of both levels rises by 0.17 mW at full load and 0.10
+mW with no sweep active, of which the new cells take 0.11 and 0.09 mW (the
+clock leaves and the mask registers run on the ungated clock). The rest,
+0.06 and 0.01 mW, is the extra load on the cells that drive them.
 
 Equivalence: the routed netlist of release 1.2 against the patched RTL,
 ``EQUIVALENT (exit 0)``. Against release 1.1's RTL the check ends
