@@ -665,9 +665,16 @@ antenna-strict-bad:
 # Release 1.1 is rebuilt to GDS at both levels from the sources, and release
 # 1.2 by the ECO on its routed top. The sign-off command judges all three,
 # and the project's own checks judge the hierarchy of release 1.2. All of
-# them run, whatever fails, and the target fails if any did.
+# them run, whatever fails, and the target fails if any did. The partition
+# is signed off first, since the tops' level checks read its report. The
+# two tops are then signed off side by side, and the strict antenna deck,
+# the longest of the own checks, runs beside the sign-off, each with a
+# share of the cores.
 SIGNOFF_CORES ?= 8
+SIGNOFF_TOP_CORES ?= 5
+SIGNOFF_SIDE_CORES ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(HIER_OUT)/signoff
 ECO_TOP := build/irf_top_sum_mask
 FINAL_SCAN_irf_carrier := build/irf_carrier/6_final.v
 FINAL_SCAN_irf_top := $(ECO_TOP)/6_final.v build/irf_carrier/6_final.v
@@ -682,17 +689,24 @@ ECO_CHECKS := HIER_TOP=$(ECO_TOP)/6_final HIER_DESIGN=designs/irf_top_sum_mask.j
 signoff:
 	$(MAKE) BLOCK=irf_carrier views routed-picture
 	$(MAKE) BLOCK=irf_top views routed-picture
-	$(MAKE) BLOCK=irf_top VARIANT=sum_mask patched views routed-picture
-	@status=0; \
-	for config in irf_carrier irf_top irf_top_sum_mask; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(MAKE) BLOCK=irf_top VARIANT=sum_mask patched synth views routed-picture
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) antenna-strict $(ECO_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & \
+	antenna=$$!; \
+	signoff run signoff/irf_carrier.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/irf_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top.log 2>&1 & \
+	top=$$!; \
+	signoff run signoff/irf_top_sum_mask.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$top || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_top.log; \
 	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=$(ECO_TOP)/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" SCAN_STITCH_LOG=$(ECO_TOP)/5_3_fill.log || status=1; \
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask equiv-final equiv-unpatched || status=1; \
-	for check in xprop formal flat-timing idle-power bus-plan view-checks antenna-strict clock-metrics gate-runs check-cases; do \
+	for check in xprop formal flat-timing idle-power bus-plan view-checks clock-metrics gate-runs check-cases; do \
 	  $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
+	wait $$antenna || status=1; \
+	cat $(SIGNOFF_LOGS)/antenna-strict.log; \
 	exit $$status
