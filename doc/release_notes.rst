@@ -5,8 +5,8 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1 (commit c9a8cf2) with one functional ECO on its
-routed top, built from commit RELEASE_COMMIT. Run RELEASE_RUN
-(``runs/RELEASE_RECORD``) built it from a clean checkout with an empty build
+routed top, built from commit f150427. Run 11
+(``runs/011-release-1.2.rst``) built it from a clean checkout with an empty build
 folder and signed it off with ``make signoff``, which gave SIGNOFF PASS for
 ``irf_carrier``, ``irf_top`` (release 1.1) and ``irf_top_sum_mask``
 (release 1.2). ``signoff run --release`` gave SIGNOFF PASS for all three on

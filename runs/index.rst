@@ -173,3 +173,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - 650,910
      - ``010-sum-mask-eco.rst``
+   * - 11
+     - f150427
+     - ``irf_carrier``, ``irf_top``, ``irf_top_sum_mask``
+     - release 1.2 (SIGNOFF PASS for all three)
+     - +1.744, +4.335, +3.981
+     - 0
+     - +0.077, +0.134, +0.135
+     - as runs 8 and 10
+     - 0
+     - 148,046, 648,327, 650,910
+     - ``011-release-1.2.rst``
