@@ -9,8 +9,11 @@ routed top, built from commit f150427. Run 11
 (``runs/011-release-1.2.rst``) built it from a clean checkout with an empty build
 folder and signed it off with ``make signoff``, which gave SIGNOFF PASS for
 ``irf_carrier``, ``irf_top`` (release 1.1) and ``irf_top_sum_mask``
-(release 1.2). ``signoff run --release`` gave SIGNOFF PASS for all three on
-the same build. Run 10 (``runs/010-sum-mask-eco.rst``) records the ECO.
+(release 1.2). ``signoff run --release`` gave SIGNOFF PASS for
+``irf_top_sum_mask`` on the same build, and for ``irf_carrier`` and
+``irf_top`` on the build of a first release clone of commit 0f28086, whose
+DEF, netlist, SPEF, LEF, Liberty and GDS contents are the same. Run 10
+(``runs/010-sum-mask-eco.rst``) records the ECO.
 
 What changed
 ~~~~~~~~~~~~

@@ -8,7 +8,10 @@ levels of release 1.1 from the sources to their hand-off views, made the
 ECO of release 1.2 on the routed top, signed off all three configurations
 and ran every check of the project's own on the hierarchy of release 1.2.
 ``signoff run --release`` of ``irf_top_sum_mask`` ran on the same build
-into a folder of its own.
+into a folder of its own, once the partition's sign-off had written its
+report. An earlier try, started beside the partition's sign-off, failed its
+``power``, ``ir`` and ``levels`` checks on the partition's report, which that
+sign-off had emptied, and is not counted.
 
 .. image:: img/010-eco-die.png
 
@@ -24,7 +27,9 @@ ECO's views never needed the synthesis of the patched RTL, so
 ``irf_top_sum_mask`` failed on it. ``make signoff`` now synthesizes the
 patched RTL (commit f150427). That clone's ``irf_carrier`` and ``irf_top``
 sign-offs passed, and ``signoff run --release`` passed on both of them
-there; its build's DEF, netlist and SPEF files equal this run's.
+there. Its build's DEF, netlist, SPEF, LEF and Liberty files are byte for
+byte this run's, and its GDS files have the same contents (``strmcmp``), so
+those two ``--release`` verdicts stand for this build.
 
 Sign-off
 --------
@@ -53,7 +58,9 @@ Sign-off
 
 .. code-block:: none
 
-   RELEASE_LINES
+   SIGNOFF PASS irf_top_sum_mask: 32 passed; not applicable: rebuilt, faults   (this build)
+   SIGNOFF PASS irf_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults   (clone of 0f28086)
+   SIGNOFF PASS irf_top: 31 passed; not applicable: frozen, rebuilt, faults   (clone of 0f28086)
 
 Own checks
 ----------
