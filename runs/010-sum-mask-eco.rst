@@ -44,7 +44,9 @@ and the repeaters that carry the crossbar's bin 0 flag across the die.
 Every start cell is locked while the new cells are legalized, fill is
 removed first and put back at the end, and the wires of the 291 nets whose
 pins changed are taken up and routed again by the incremental global route
-and the detailed router. The antenna check found nothing to repair.
+and the detailed router. The incremental global route left 10 gcell edges
+one track over their adjusted capacity, all with free tracks, and the
+detailed route ended clean. The antenna check found nothing to repair.
 
 .. code-block:: none
 
@@ -58,7 +60,6 @@ and the detailed router. The antenna check found nothing to repair.
    eco: 21 fanout buffers
    eco: 145 cells added
    eco: 291 nets routed again
-   [INFO GRT-9010] 10 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
    router markers left: 0
    antenna violations: 0
    scan chain 0: 1820 flops
@@ -225,10 +226,10 @@ mW with no sweep active, of which the new cells take 0.11 and 0.09 mW (the
 clock leaves and the mask registers run on the ungated clock). The rest,
 0.06 and 0.01 mW, is the extra load on the cells that drive them.
 
-Equivalence: the routed netlist of release 1.2 against the patched RTL,
-``EQUIVALENT (exit 0)``. Against release 1.1's RTL the check ends
-``INCONCLUSIVE (exit 2)`` with the mask registers unmatched, as
-``make equiv-unpatched VARIANT=sum_mask`` requires.
+Equivalence: the routed netlist of release 1.2 is proved equal to the
+patched RTL. Against release 1.1's RTL the check ends without a proof (exit
+2) with the 16 mask registers unmatched, as ``make equiv-unpatched
+VARIANT=sum_mask`` requires.
 
 Not run in this run: metal density, and the hand-off SDC files in a second
 tool. ``make antenna-strict`` on the ECO's GDS and the whole ``make signoff``

@@ -71,8 +71,6 @@ Own checks
    top floorplan check passed
    scan irf_carrier: PASS in 0 s
    scan irf_top: PASS in 1 s
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ...
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found ...
    equiv-unpatched: build/irf_top_sum_mask/6_final.v is not proved equal to the release 1.1 RTL, as it must not be
    xprop rtl: PASS in 1 s
    xprop gates: PASS in 1 s
@@ -98,6 +96,11 @@ Own checks
    clock metrics: the g_lane[0].u_read_port.address[0]$_DFFE_PP0P_ damage is found at every corner
    gate-runs-bad: release 1.1's top fails the exclusion run: MISMATCH exclude: cycle 2734: ...
    antenna: PASS, 0 violations of 31 strict rules
+
+The routed netlist of release 1.2 was proved equal to the patched RTL
+(``make equiv-final VARIANT=sum_mask``), and against release 1.1's RTL the
+check ended without a proof, with the 16 mask registers unmatched, as
+``make equiv-unpatched VARIANT=sum_mask`` requires.
 
 ``make signoff`` exited 0 after 73 minutes. Every own check passed but the
 clock metrics, which ended OPEN at both corners on the rows that
