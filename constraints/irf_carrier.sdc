@@ -9,11 +9,37 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
 
+# grade
+# IRF_GRADE selects the product grade: 86.4 (release 1.2, the default) or 108
+# (release 1.3). The grade sets the functional period and the share of it
+# that the link ports give the outside (see the specification's Timing and
+# 108 MHz grade sections).
+set grade 86.4
+if {[info exists ::env(IRF_GRADE)]} {
+  set grade $::env(IRF_GRADE)
+}
+if {[info exists ::IRF_GRADE]} {
+  set grade $::IRF_GRADE
+}
+switch -- $grade {
+  86.4 {
+    set functional_period 11.574
+    set link_outside 6.0
+  }
+  108 {
+    set functional_period 9.259
+    set link_outside 4.8
+  }
+  default {
+    error "IRF_GRADE: unknown grade '$grade' (86.4 or 108)"
+  }
+}
+
 # clk_video
 if {$mode eq "shift"} {
   set period 40.0
 } else {
-  set period 11.574
+  set period $functional_period
 }
 create_clock -name clk_video -period $period [get_ports clk_video]
 set_clock_uncertainty -setup 0.35 [get_clocks clk_video]
@@ -42,18 +68,27 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets
-# Every data port is a register-to-register crossing over a 30 um channel.
-# The outside is given 6.0 ns on both sides, which leaves each partition
-# 5.574 ns for its own half, and at least 0.1 ns of clock-to-output and wire
+# Every link port is a register-to-register crossing over a 30 um channel.
+# The grade gives the outside link_outside on both sides: 6.0 ns of 11.574,
+# which leaves each partition 5.574 ns for its own half, or 4.8 ns of 9.259,
+# which leaves it 4.459 ns. The scan and test ports keep 6.0 ns, the share
+# that the top's south strip and tester budgets assume against the 40 ns
+# shift clock. Every port leaves at least 0.1 ns of clock-to-output and wire
 # towards hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_video]
-set data_inputs [get_ports {lane_in_* res_in_* cfg_in_* scan_in* scan_en test_mode}]
-set data_outputs [get_ports {lane_out_* res_out_* cfg_out_* scan_out*}]
-set_input_delay {*}$outside -max 6.0 $data_inputs
-set_input_delay {*}$outside -min 0.1 $data_inputs
-set_output_delay {*}$outside -max 6.0 $data_outputs
-set_output_delay {*}$outside -min -0.1 $data_outputs
+set link_inputs [get_ports {lane_in_* res_in_* cfg_in_*}]
+set link_outputs [get_ports {lane_out_* res_out_* cfg_out_*}]
+set test_inputs [get_ports {scan_in* scan_en test_mode}]
+set test_outputs [get_ports {scan_out*}]
+set_input_delay {*}$outside -max $link_outside $link_inputs
+set_input_delay {*}$outside -min 0.1 $link_inputs
+set_input_delay {*}$outside -max 6.0 $test_inputs
+set_input_delay {*}$outside -min 0.1 $test_inputs
+set_output_delay {*}$outside -max $link_outside $link_outputs
+set_output_delay {*}$outside -min -0.1 $link_outputs
+set_output_delay {*}$outside -max 6.0 $test_outputs
+set_output_delay {*}$outside -min -0.1 $test_outputs
 
 # reset
 # rst_n is asserted asynchronously and released through the partition's own

@@ -9,11 +9,37 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 }
 
+# grade
+# IRF_GRADE selects the product grade: 86.4 (release 1.2, the default) or 108
+# (release 1.3). The grade sets the functional period and the bound on the
+# reset's release (see the specification's Timing and 108 MHz grade
+# sections). The link ports' budgets are the same parts' in both grades.
+set grade 86.4
+if {[info exists ::env(IRF_GRADE)]} {
+  set grade $::env(IRF_GRADE)
+}
+if {[info exists ::IRF_GRADE]} {
+  set grade $::IRF_GRADE
+}
+switch -- $grade {
+  86.4 {
+    set functional_period 11.574
+    set reset_bound 10.0
+  }
+  108 {
+    set functional_period 9.259
+    set reset_bound 9.0
+  }
+  default {
+    error "IRF_GRADE: unknown grade '$grade' (86.4 or 108)"
+  }
+}
+
 # clk_video
 if {$mode eq "shift"} {
   set period 40.0
 } else {
-  set period 11.574
+  set period $functional_period
 }
 create_clock -name clk_video -period $period [get_ports clk_video]
 set_clock_uncertainty -setup 0.35 [get_clocks clk_video]
@@ -37,8 +63,9 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # test_mode is static, and scan_en changes only between shift cycles of
-  # 40 ns, which is more than three functional cycles (3 x 11.574 =
-  # 34.722 ns). The layout flow therefore gives both three cycles. The
+  # 40 ns, which is more than three functional cycles of either grade
+  # (3 x 11.574 = 34.722 ns, 3 x 9.259 = 27.777 ns). The layout flow
+  # therefore gives both three cycles. The
   # shift mode times scan_en against the 40 ns clock itself, and that
   # sign-off timing is what this exception rests on.
   set_multicycle_path -setup 3 -from [get_ports {test_mode scan_en}]
@@ -71,7 +98,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # the top and of each partition (or straight from the pin in test_mode), so
 # it is bounded rather than timed against the clock, and needs no hold check.
 # The bound lets a release reach every register of the top, across the whole
-# die in test_mode, within one functional cycle.
+# die in test_mode, within one functional cycle of the grade.
 set_input_delay -clock clk_video 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
