@@ -275,6 +275,120 @@ fast corner with zero skew. Flat timing across both levels with each
 level's extracted parasitics (``make flat-timing``) gave +0.126 ns as the
 least boundary hold slack in run 5.
 
+108 MHz grade
+-------------
+
+Release 1.3 is a second grade of release 1.2 for a 216 MHz ADC, with
+``clk_video`` at 108 MHz (9.259 ns). It has release 1.2's RTL and function
+and is built from synthesis with its own layout. It is a drop-in for the
+86.4 MHz grade: the die, the outline, the ports, the pins and their order
+are the same at the top, and so are the partition's outline and pins. The
+input and output delays of the link ports stay at 4.6 ns and 5.8 ns, since
+the front end and the scan converter are the same parts. The constraints
+read the grade from ``IRF_GRADE`` (``86.4`` or ``108``), which sets the
+functional period, the partition's link budgets and the top's reset bound.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+At 9.259 ns the SRAM read path is the only path that does not fit. Its
+setup slack at the slow corner is
+
+  slack = (R - S) + T - U - t_su - t_co - t_w
+
+where S is the late arrival at the SRAM clock pin, R the early arrival at
+the read-data register, T the period, U the setup uncertainty (0.35 ns),
+t_su the register's setup time (0.29 ns), t_co the SRAM's clock-to-output
+with the late derate (9.48 ns) and t_w the wire and buffer to the
+register (0.12 ns). This gives slack = (R - S) - 0.98 ns. The 86.4 MHz
+tree puts the SRAMs 0.49 ns ahead (S = 0.55 ns, R = 1.03 to 1.05 ns,
+estimated at global route), which leaves -0.53 ns at 9.259 ns.
+
+The SRAM clock pins keep their place on the root net, one buffer a
+column, since they cannot be clocked much earlier. Instead each bank's
+read-data registers are clocked later: a delay chain is inserted between
+the bank's read gate and the subtree that the gate drives, so the gate
+and its enable keep the partition's normal timing. The chain is sized so
+that R - S is at least 1.30 ns at the slow corner, which leaves at least
++0.32 ns on the read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ns)
+     - Slow, 86.4 MHz tree
+     - Slow, planned
+     - Fast, 86.4 MHz tree
+     - Fast, planned
+   * - SRAM clock pins, late
+     - 0.55
+     - 0.55
+     - 0.25
+     - 0.25
+   * - read-data registers, early
+     - 1.00 to 1.05
+     - at least 1.85
+     - 0.43 to 0.46
+     - about 0.8
+   * - other registers, mean of late
+     - 1.19
+     - 1.19
+     - 0.52
+     - 0.52
+
+The chain's cells slow down with the rest of the tree, so at the fast
+corner it adds about 0.35 ns for 0.8 ns at the slow corner. What the
+schedule takes elsewhere:
+
+* Onward paths from the read-data registers lose the chain's delay. Their
+  worst path, through the tag compare into the write-back data, has
+  +3.41 ns at 9.259 ns before the schedule, so about +2.6 ns after it.
+* Hold at the read-data registers gains the SRAM's clock-to-output. At
+  the fast corner it is 3.13 ns with the early derate, against about
+  0.6 ns of skew and the register's hold time, so the margin is above
+  2 ns.
+* The SRAM inputs keep their schedule. The address, data and enable
+  registers launch about 0.55 ns after the SRAM clock at the slow corner,
+  as in the 86.4 MHz grade, which leaves +0.72 ns on the worst of them
+  (``A_MEN``) at 9.259 ns and keeps their hold margin.
+* The scan path into a read-data register sees the chain as hold, about
+  0.35 ns at the fast corner, and gets hold repair. The read-data
+  registers stay on the scan enable's port paths in shift, where the
+  window for their arrival is 3% of the 40 ns shift period.
+
+A multicycle path on the read (each bank reads at most every other cycle)
+is not used. The read-data register takes the SRAM output on the first
+edge after the read, when its gate is open, so a two-cycle constraint
+would not describe the RTL. The cycle after a read can also be a held
+write on the same bank, during which the SRAM model changes its output.
+
+Budgets
+~~~~~~~
+
+The partition gives the outside 4.8 ns of the 9.259 ns period on every
+link port, in and out, which leaves 4.459 ns for its own half. A
+crossing from one partition to the next meets the period when each half
+meets its budget and the channel wire and the skew between the two
+partitions' port registers take no more than 4.8 + 4.8 - (T - U) =
+0.69 ns. The 30 um channel takes about 0.02 ns. The scan and test ports
+keep 6.0 ns, since they are timed against the 40 ns shift clock.
+
+At the top, ``in_*`` leaves T - U - 4.6 = 4.31 ns to the input registers
+and ``out_*`` leaves 3.11 ns from the output registers. Release 1.2 had
++4.50 ns and +4.30 ns on them at 11.574 ns, so about +2.18 ns and
++1.98 ns at 9.259 ns. The top's worst internal path, the combiner's sum,
+drops from +3.98 ns to about +1.67 ns. The bound on the reset's release
+at the top falls from 10.0 ns to 9.0 ns, within one cycle of the grade,
+against a longest release path of 4.8 ns.
+
+Hold across the partition boundary does not depend on the period. The
+four partition gates stay at the root, and the top's tree balances each
+branch against the insertion delay of the grade's own partition views.
+The partition's port registers are not read-data registers, so the
+schedule does not move them, and the margin of about 0.13 ns at the fast
+corner with zero skew is kept. ``make flat-timing`` judges it on the
+grade's routed hierarchy.
+
 Scan
 ----
 
