@@ -20,6 +20,15 @@ export CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 
+# grade
+# Release 1.3 is the 108 MHz grade of release 1.2. GRADE=108 builds it in
+# full from release 1.2's RTL, the patched copy of the locked RTL, in build
+# folders of its own (build/BLOCK_108), and its top reads the grade's
+# partition. Without GRADE the 86.4 MHz product is built as before. The
+# constraints read the grade from IRF_GRADE.
+GRADE ?=
+export IRF_GRADE := $(or $(GRADE),86.4)
+
 # blocks
 MACRO_LEF_irf_carrier := $(SRAM_LEF)
 MACRO_LIB_SLOW_irf_carrier := $(SRAM_LIB_SLOW)
@@ -31,7 +40,7 @@ MACRO_GDS_irf_carrier := $(SRAM_GDS)
 # RTL. Synthesis takes those of the placed partition, which CI builds in
 # minutes, and the layout those of the routed one. The equivalence checker
 # refuses paths through a link, so the views go by their real path.
-PARTITION_DIR := $(shell readlink -m build/irf_carrier)
+PARTITION_DIR := $(shell readlink -m build/irf_carrier$(if $(GRADE),_$(GRADE)))
 PLACED_VIEWS_irf_top := $(addprefix $(PARTITION_DIR)/3_place,.lef _slow.lib _typ.lib _fast.lib)
 SYNTH_MACRO_LEF_irf_top := $(PARTITION_DIR)/3_place.lef
 SYNTH_MACRO_LIB_irf_top := $(PARTITION_DIR)/3_place_slow.lib
@@ -52,7 +61,7 @@ SYNTH_MACRO_LIB := $(or $(SYNTH_MACRO_LIB_$(BLOCK)),$(MACRO_LIB_SLOW))
 # it from the patched copy of the locked RTL, model and testbench, and its
 # layout from the release 1.1 routed top.
 VARIANT ?=
-DESIGN := $(BLOCK)$(if $(VARIANT),_$(VARIANT))
+DESIGN := $(BLOCK)$(if $(VARIANT),_$(VARIANT))$(if $(GRADE),_$(GRADE))
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
 export SDC := constraints/$(BLOCK).sdc
 
@@ -90,7 +99,7 @@ ifeq ($(BLOCK),irf_top)
 PARTITION_VIEWS := $(PLACED_VIEWS_irf_top) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_TYP) $(MACRO_LIB_FAST) \
   $(MACRO_GDS)
 $(PARTITION_VIEWS): FORCE
-	$(MAKE) BLOCK=irf_carrier VARIANT= build/irf_carrier/$(notdir $@)
+	$(MAKE) BLOCK=irf_carrier VARIANT= GRADE=$(GRADE) build/irf_carrier$(if $(GRADE),_$(GRADE))/$(notdir $@)
 
 $(addprefix $(OUT)/,2_floorplan.inputs 3_place.inputs 3_place.func.inputs 3_place.shift.inputs): \
   $(MACRO_LEF) $(MACRO_LIB_SLOW)
@@ -121,7 +130,8 @@ define inputs
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-$(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) $(if $(VARIANT),$(PATCHED_$(VARIANT))) FORCE
+$(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) $(if $(VARIANT),$(PATCHED_$(VARIANT))) \
+  $(if $(GRADE),$(PATCHED_sum_mask)) FORCE
 	$(call inputs,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES) $(SYNTH_KIT_FILES),$(SYNTH_VERSION))
 
 $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
@@ -346,9 +356,9 @@ equiv-unpatched: $(OUT)/6_final.v
 # CI places the partition alone, so the top is judged on its synthesized
 # netlist, with the placed partition's views.
 EARLY_IN_irf_top := $(OUT)/1_synth.v
-EARLY_VARS_irf_top := -D views=build/irf_carrier/3_place
+EARLY_VARS_irf_top := -D views=build/irf_carrier$(if $(GRADE),_$(GRADE))/3_place
 early: $(or $(EARLY_IN_$(BLOCK)),$(OUT)/3_place.def) $(PLACED_VIEWS_$(BLOCK))
-	signoff run signoff/$(BLOCK).toml --early $< $(EARLY_VARS_$(BLOCK))
+	signoff run signoff/$(DESIGN).toml --early $< $(EARLY_VARS_$(BLOCK))
 
 ci-place:
 	$(MAKE) BLOCK=irf_carrier place timing check-floorplan equiv
@@ -364,6 +374,7 @@ export SIM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v \
   $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 XPROP_NETLIST ?= build/irf_carrier/3_place.v
+XPROP_DIR ?= build/irf_top/xprop
 
 # the top's chains run through the partitions, so both netlists are read
 SCAN_NETLIST_irf_top := build/irf_top/3_place.v build/irf_carrier/3_place.v
@@ -373,7 +384,7 @@ SCAN_STITCH_LOG ?= $(OUT)/3_place.log
 .PHONY: xprop scan-sim formal
 
 xprop:
-	sh scripts/xprop.sh build/irf_top/xprop $(XPROP_NETLIST)
+	sh scripts/xprop.sh $(XPROP_DIR) $(XPROP_NETLIST)
 
 scan-sim:
 	sh scripts/scan_sim.sh $(BLOCK) $(OUT)/scan $(SCAN_STITCH_LOG) $(SCAN_NETLIST)
@@ -461,6 +472,7 @@ idle-power: export POWER_SRAM_LIB_TYP := $(SRAM_LIB_TYP)
 idle-power: export POWER_SCOPE := irf_tb dut
 idle-power: export POWER_DESIGN := $(HIER_DESIGN)
 idle-power: export POWER_CELLS ?=
+idle-power: export POWER_PLUSARGS ?=
 idle-power: export POWER_IDLE_LIMIT := 0.15
 idle-power: export POWER_ANNOTATED_MIN := 0.90
 idle-power: $(HIER_ESTIMATE_STEP)
@@ -501,6 +513,7 @@ VIEW_CORNERS := slow typ fast
 VIEWS_irf_carrier ?= build/irf_carrier
 VIEWS_irf_top ?= build/irf_top
 
+view-checks: export CLOCK_PERIOD := $(if $(GRADE),9.259,11.574)
 view-checks:
 	@status=0; for level in irf_carrier irf_top; do \
 	  views=$$(case $$level in irf_top) echo $(VIEWS_irf_top);; *) echo $(VIEWS_irf_carrier);; esac); \
@@ -580,16 +593,28 @@ clock-metrics-bad:
 	[ $$status -eq 0 ] && echo "clock metrics: the $$register damage is found at every corner"; exit $$status
 
 # directed runs on the netlists
-# The sum mask's two directed runs on the routed netlists of release 1.2,
-# which the sign-off's gate-level simulation leaves out, and on release
-# 1.1's top, where they must fail on the sum.
-GATE_RUNS := +test=exclude +test=exclude_timing
+# The sum mask's directed runs on the routed netlists of release 1.2, which
+# the sign-off's gate-level simulation leaves out, and on release 1.1's top,
+# where they must fail on the sum. exclude_standby stays out of the
+# sign-off's extra bench, which gates and mutants repeat many times, so it
+# runs here and in RTL by directed-runs, at both grades' periods.
+GATE_RUNS ?= +test=exclude +test=exclude_timing +test=exclude_standby
 GATE_RUNS_TOP ?= build/irf_top_sum_mask/6_final.v
+GATE_RUNS_PARTITION ?= build/irf_carrier/6_final.v
 
 .PHONY: gate-runs gate-runs-bad
 gate-runs: $(PATCHED_sum_mask)
 	@sh scripts/gate_runs.sh $(HIER_OUT)/gate_runs designs/irf_top_sum_mask.json $(GATE_RUNS_TOP) \
-	  build/irf_carrier/6_final.v $(GATE_RUNS)
+	  $(GATE_RUNS_PARTITION) $(GATE_RUNS)
+
+DIRECTED_RUNS := +test=exclude_standby '+test=exclude_standby +period_ns=9.259' \
+  '+test=exclude_standby +offset=1'
+
+.PHONY: directed-runs
+directed-runs: $(PATCHED_sum_mask)
+	@sh scripts/gate_runs.sh $(HIER_OUT)/directed_runs designs/irf_top_sum_mask.json \
+	  "$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/irf_top_sum_mask.json)" \
+	  "" $(DIRECTED_RUNS)
 
 gate-runs-bad: $(PATCHED_sum_mask)
 	@mkdir -p $(CASES_DIR)
@@ -662,17 +687,18 @@ antenna-strict-bad:
 	grep -q 'antenna: FAIL, .*violation' $(CASES_DIR)/antenna/check.log
 
 # sign-off of every level
-# Release 1.1 is rebuilt to GDS at both levels from the sources, and release
-# 1.2 by the ECO on its routed top. The sign-off command judges all three,
-# and the project's own checks judge the hierarchy of release 1.2. All of
-# them run, whatever fails, and the target fails if any did. The partition
-# is signed off first, since the tops' level checks read its report. The
-# two tops are then signed off side by side, and the strict antenna deck,
-# the longest of the own checks, runs beside the sign-off, each with a
-# share of the cores.
-SIGNOFF_CORES ?= 8
-SIGNOFF_TOP_CORES ?= 5
-SIGNOFF_SIDE_CORES ?= 4
+# Release 1.1 is rebuilt to GDS at both levels from the sources, release 1.2
+# by the ECO on its routed top, and the 108 MHz grade (release 1.3) from
+# release 1.2's RTL at both levels. The sign-off command judges all five,
+# and the project's own checks judge the hierarchies of release 1.2 and of
+# the grade. All of them run, whatever fails, and the target fails if any
+# did. The two partitions are signed off first, since the tops' level
+# checks read their reports, and the three tops then side by side. The
+# strict antenna decks and the own checks of each hierarchy run beside the
+# sign-off, each with a share of the cores.
+SIGNOFF_CORES ?= 5
+SIGNOFF_TOP_CORES ?= 4
+SIGNOFF_SIDE_CORES ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(HIER_OUT)/signoff
 ECO_TOP := build/irf_top_sum_mask
@@ -684,29 +710,82 @@ ECO_CELLS := u_config_registers.pending_exclude* u_config_registers.header_exclu
 ECO_CHECKS := HIER_TOP=$(ECO_TOP)/6_final HIER_DESIGN=designs/irf_top_sum_mask.json VIEWS_irf_top=$(ECO_TOP) \
   ANTENNA_GDS=$(ECO_TOP)/6_final.gds CLOCK_METRICS_DB=$(ECO_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl \
   POWER_CELLS="$(ECO_CELLS)"
+OWN_CHECKS := xprop formal flat-timing idle-power bus-plan view-checks clock-metrics gate-runs check-cases
 
-.PHONY: signoff
+# the grade's hierarchy, with its own output folder and bus plan
+GRADE_TOP := build/irf_top_108
+GRADE_PARTITION := build/irf_carrier_108
+GRADE_RUNS := '+test=exclude +period_ns=9.259' '+test=exclude_timing +period_ns=9.259' \
+  '+test=exclude_standby +period_ns=9.259'
+GRADE_CHECKS := GRADE=108 HIER_OUT=build/hier_108 HIER_TOP=$(GRADE_TOP)/6_final \
+  HIER_PARTITION=$(GRADE_PARTITION)/6_final HIER_DESIGN=designs/irf_top_108.json \
+  VIEWS_irf_top=$(GRADE_TOP) VIEWS_irf_carrier=$(GRADE_PARTITION) ANTENNA_GDS=$(GRADE_TOP)/6_final.gds \
+  CLOCK_METRICS_DB=$(GRADE_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl \
+  XPROP_NETLIST=$(GRADE_PARTITION)/3_place.v XPROP_DIR=build/hier_108/xprop POWER_PLUSARGS=+period_ns=9.259 \
+  GATE_RUNS_TOP=$(GRADE_TOP)/6_final.v GATE_RUNS_PARTITION=$(GRADE_PARTITION)/6_final.v \
+  GATE_RUNS="$(GRADE_RUNS)" BUS_PLAN_DOC=doc/bus_plan_108.rst
+GRADE_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics gate-runs
+
+.PHONY: signoff own-checks own-checks-108
 signoff:
 	$(MAKE) BLOCK=irf_carrier views routed-picture
 	$(MAKE) BLOCK=irf_top views routed-picture
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask patched synth views routed-picture
+	$(MAKE) BLOCK=irf_carrier GRADE=108 views routed-picture
+	$(MAKE) BLOCK=irf_top GRADE=108 views routed-picture
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) antenna-strict $(ECO_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & \
 	antenna=$$!; \
+	$(MAKE) antenna-strict $(GRADE_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict-108.log 2>&1 & \
+	antenna_grade=$$!; \
+	signoff run signoff/irf_carrier_108.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_carrier_108.log 2>&1 & \
+	partition_grade=$$!; \
 	signoff run signoff/irf_carrier.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$partition_grade || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_carrier_108.log; \
 	signoff run signoff/irf_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top.log 2>&1 & \
 	top=$$!; \
+	signoff run signoff/irf_top_108.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top_108.log 2>&1 & \
+	top_grade=$$!; \
+	$(MAKE) own-checks-108 > $(SIGNOFF_LOGS)/own-checks-108.log 2>&1 & \
+	own_grade=$$!; \
 	signoff run signoff/irf_top_sum_mask.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || status=1; \
 	cat $(SIGNOFF_LOGS)/irf_top.log; \
+	$(MAKE) own-checks || status=1; \
+	wait $$top_grade || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_top_108.log; \
+	wait $$own_grade || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-108.log; \
+	wait $$antenna || status=1; \
+	cat $(SIGNOFF_LOGS)/antenna-strict.log; \
+	wait $$antenna_grade || status=1; \
+	cat $(SIGNOFF_LOGS)/antenna-strict-108.log; \
+	exit $$status
+
+# the own checks of release 1.2's hierarchy
+own-checks:
+	@status=0; \
 	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=$(ECO_TOP)/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" SCAN_STITCH_LOG=$(ECO_TOP)/5_3_fill.log || status=1; \
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask equiv-final equiv-unpatched || status=1; \
-	for check in xprop formal flat-timing idle-power bus-plan view-checks clock-metrics gate-runs check-cases; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
-	wait $$antenna || status=1; \
-	cat $(SIGNOFF_LOGS)/antenna-strict.log; \
+	exit $$status
+
+# the own checks of the grade's hierarchy
+own-checks-108:
+	@status=0; \
+	$(MAKE) BLOCK=irf_carrier GRADE=108 check-floorplan CHECK_DEF=$(GRADE_PARTITION)/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 check-floorplan CHECK_DEF=$(GRADE_TOP)/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_carrier GRADE=108 scan-sim SCAN_NETLIST="$(GRADE_PARTITION)/6_final.v" || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 scan-sim SCAN_NETLIST="$(GRADE_TOP)/6_final.v $(GRADE_PARTITION)/6_final.v" || status=1; \
+	$(MAKE) BLOCK=irf_carrier GRADE=108 equiv-final || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 equiv-final || status=1; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	  $(MAKE) $$check $(GRADE_CHECKS) || status=1; \
+	done; \
 	exit $$status

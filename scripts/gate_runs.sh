@@ -1,7 +1,8 @@
 #!/bin/sh
 # scripts/gate_runs.sh OUT_DIR DESIGN TOP_NETLIST PARTITION_NETLIST RUN...
-# Runs testbench runs on the routed netlists of both levels. A run passes
-# only with the bench's own BENCH PASS line.
+# Runs testbench runs on the routed netlists of both levels, or on the RTL
+# when TOP_NETLIST lists its files and PARTITION_NETLIST is empty. A run
+# passes only with the bench's own BENCH PASS line.
 set -u
 out=$1
 design=$2

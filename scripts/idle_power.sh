@@ -43,7 +43,8 @@ for run in idle:idle sustained:workload; do
   name=${run%:*}
   test=${run#*:}
   started=$(date +%s)
-  sh tools/sim.sh "$out/rtl_$test.log" irf_tb "$out/rtl.f" +test=$test
+  # shellcheck disable=SC2086
+  sh tools/sim.sh "$out/rtl_$test.log" irf_tb "$out/rtl.f" +test=$test ${POWER_PLUSARGS:-}
   grep -q '^BENCH PASS' "$out/rtl_$test.log" || { tail -n 20 "$out/rtl_$test.log"; fail "RTL run $test did not pass"; }
   start=$(figure ${name}_start_ns "$out/rtl_$test.log")
   end=$(figure ${name}_end_ns "$out/rtl_$test.log")
@@ -52,7 +53,7 @@ for run in idle:idle sustained:workload; do
 
   saif=$out/$name.saif
   sh tools/activity.sh "$out/gates_$test.log" "$saif" irf_tb.dut "${start}000" "${end}000" irf_tb "$out/gates.f" \
-    +test=$test || fail "gate-level run $test"
+    +test=$test ${POWER_PLUSARGS:-} || fail "gate-level run $test"
   if grep -q '^MISMATCH' "$out/gates_$test.log"; then
     grep '^MISMATCH' "$out/gates_$test.log" | head -n 5
     fail "the netlists disagree with the model in run $test"

@@ -129,7 +129,7 @@
        expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
        expect_replaced(sweeps[9], 1, "writes before the header");
        expect_replaced(sweeps[10], 1, "packets inside a header discarded");
-@@ -1310,6 +1364,201 @@
+@@ -1310,6 +1364,265 @@
                 model.standby_clears);
      endtask
  
@@ -328,15 +328,80 @@
 +      expect_tallies();
 +    endtask
 +
++    // a CFG_CONTROL write on the beat of the standby clear only changes the pending copy, which the next
++    // accepted header takes over, so the clear neither loses the write nor applies it early. +offset=K moves
++    // the write K beats from the clear.
++    task test_exclude_standby();
++      int     ahead;
++      int     after_write;
++      int     kept;
++      int     clears;
++      longint since;
++      longint write_beat;
++      int     offset;
++      bit     cleared;
++
++      if (!$value$plusargs("offset=%d", offset))
++        offset = 0;
++      cleared = offset + 7 >= 0;
++      watchdog_cycles = int'(STANDBY_CYCLES) + 16000;
++      power_on(4);
++      data_mode = DATA_SCENE;
++      interference_permille = 20;
++      configure_min_filter();
++      next_trigger = next_beat + 140;
++      clears = model.standby_clears;
++
++      // history of all bins under mask 6, then a standby
++      plan_packet(next_beat + 20, control_word(4'h6));
++      random_sweep(512, 512);
++      since = next_trigger;
++      random_sweep(512, int'(STANDBY_CYCLES) + offset + 7);
++      ahead = last_sweep;
++
++      // mask 9 on the beat of the clear, the next header on the six beats after it
++      write_beat = since + STANDBY_CYCLES + offset;
++      quiet_start = next_beat + 600;
++      quiet_end = write_beat - 300;
++      plan_packet(write_beat, control_word(4'h9));
++      run_until(write_beat);
++      if (model.last_trigger != since || model.pending.exclude != 4'h6)
++        fail($sformatf("scenario write at the clear: last trigger %0d, %0d beats before beat %0d, mask %b pending",
++                       model.last_trigger, write_beat - model.last_trigger, write_beat, model.pending.exclude));
++      run_until(write_beat + 1);
++      if (model.pending.exclude != 4'h9)
++        fail($sformatf("scenario write at the clear: mask %b pending after beat %0d, not 1001",
++                       model.pending.exclude, write_beat));
++      random_sweep(512, 512);
++      after_write = last_sweep;
++      random_sweep(512, 512);
++      kept = last_sweep;
++      drain();
++
++      expect_exclude(ahead, 4'h6, 0, 511, "before the standby");
++      expect_fresh(ahead, 0, 511, 512, "before the standby");
++      expect_exclude(after_write, 4'h9, 0, 511, "write at the clear");
++      expect_bins(after_write, 512, "write at the clear");
++      expect_fresh(after_write, 0, 511, cleared ? 0 : 512, "write at the clear");
++      expect_exclude(kept, 4'h9, 0, 511, "mask kept");
++      expect_fresh(kept, 0, 511, 512, "mask kept");
++      if (model.standby_clears - clears != int'(cleared))
++        fail($sformatf("scenario write at the clear: %0d standby clears", model.standby_clears - clears));
++      expect_tallies();
++      $display("exclude_standby: mask 9 written at beat %0d, %0d beats after the trigger at %0d, %0d standby clears",
++               write_beat, write_beat - since, since, model.standby_clears - clears);
++    endtask
++
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1323,6 +1572,8 @@
+@@ -1323,6 +1636,9 @@
          "resets": test_resets();
          "alias": test_alias();
          "collision": test_collision();
 +        "exclude": test_exclude();
 +        "exclude_timing": test_exclude_timing();
++        "exclude_standby": test_exclude_standby();
          default: fail($sformatf("no run named %s", test_name));
        endcase
        drain();
