@@ -49,6 +49,12 @@ MACRO_LIB_SLOW_irf_top := $(PARTITION_DIR)/6_final_slow.lib
 MACRO_LIB_TYP_irf_top := $(PARTITION_DIR)/6_final_typ.lib
 MACRO_LIB_FAST_irf_top := $(PARTITION_DIR)/6_final_fast.lib
 MACRO_GDS_irf_top := $(PARTITION_DIR)/6_final.gds
+
+# The grade's partition clocks its read-data registers late on purpose, so
+# the top's tree stage reads its balance views, in which that delay is left
+# out, to line the partition's other registers up with the top's.
+BALANCE_VIEWS_irf_top := $(if $(GRADE),$(addprefix $(PARTITION_DIR)/6_final_balance,_slow.lib _fast.lib))
+BALANCE_VIEWS := $(BALANCE_VIEWS_$(BLOCK))
 export MACRO_LEF := $(MACRO_LEF_$(BLOCK))
 export MACRO_LIB_SLOW := $(MACRO_LIB_SLOW_$(BLOCK))
 export MACRO_LIB_TYP := $(MACRO_LIB_TYP_$(BLOCK))
@@ -97,7 +103,7 @@ TOOL_FILES := tools/tools.mk
 # the partition's views, made by its own flow
 ifeq ($(BLOCK),irf_top)
 PARTITION_VIEWS := $(PLACED_VIEWS_irf_top) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_TYP) $(MACRO_LIB_FAST) \
-  $(MACRO_GDS)
+  $(MACRO_GDS) $(BALANCE_VIEWS)
 $(PARTITION_VIEWS): FORCE
 	$(MAKE) BLOCK=irf_carrier VARIANT= GRADE=$(GRADE) build/irf_carrier$(if $(GRADE),_$(GRADE))/$(notdir $@)
 
@@ -177,8 +183,8 @@ handoff-sdc: $(OUT)/6_final.func.sdc $(OUT)/6_final.shift.sdc
 views: gds lef liberty netlist spef handoff-sdc
 routed-picture: $(OUT)/routed.png
 
-$(OUT)/4_cts.inputs: $(OUT)/3_place.odb FORCE
-	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
+$(OUT)/4_cts.inputs: $(OUT)/3_place.odb $(BALANCE_VIEWS) FORCE
+	$(call inputs,$< $(LATE_FILES) $(BALANCE_VIEWS),$(LAYOUT_VERSION))
 
 $(OUT)/5_1_grt.inputs: $(OUT)/4_cts.odb FORCE
 	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
@@ -206,7 +212,8 @@ $(OUT)/6_final.inputs: $(OUT)/5_3_fill.odb FORCE
 	$(call inputs,$< $(LATE_FILES),$(LAYOUT_VERSION))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.inputs
-	CORNERS='slow fast' $(call layout_stage,flow/lib/cts.tcl,$(OUT)/3_place.odb,$(OUT)/4_cts)
+	CORNERS='slow fast' $(if $(BALANCE_VIEWS),MACRO_LIB_SLOW='$(word 1,$(BALANCE_VIEWS))' MACRO_LIB_FAST='$(word 2,$(BALANCE_VIEWS))') \
+	  $(call layout_stage,flow/lib/cts.tcl,$(OUT)/3_place.odb,$(OUT)/4_cts)
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_1_grt.inputs
 	CORNERS='slow fast' $(call layout_stage,flow/lib/grt.tcl,$(OUT)/4_cts.odb,$(OUT)/5_1_grt)
@@ -266,6 +273,10 @@ $(OUT)/6_final_%.inputs: $(OUT)/6_final.odb $(OUT)/6_final.views.sdc FORCE
 $(OUT)/6_final_%.lib: $(OUT)/6_final_%.inputs
 	SDC=$(OUT)/6_final.views.sdc CORNERS=$* VIEW_SPEF=$(OUT)/6_final.spef \
 	  $(call layout_stage,flow/lib/views.tcl,$(OUT)/6_final.odb,$(OUT)/6_final_$*)
+
+# a balance view comes with its corner's view, where the block has one
+$(OUT)/6_final_balance_slow.lib $(OUT)/6_final_balance_fast.lib: $(OUT)/6_final_balance_%.lib: $(OUT)/6_final_%.lib
+	@[ -f $@ ] || { echo "$@: the view of $* wrote no balance view"; exit 1; }
 
 $(OUT)/3_place_%.inputs: $(OUT)/3_place.odb $(OUT)/3_place.views.sdc FORCE
 	$(call inputs,$(OUT)/3_place.odb $(OUT)/3_place.views.sdc $(LATE_FILES) $(CELL_LIB_TYP) $(MACRO_LIB_TYP),$(LAYOUT_VERSION))

@@ -61,6 +61,15 @@ if {$mode eq "func"} {
   # is left free, so that its tree and both inputs of every scan flop are
   # timed against the shift clock, for the shift and the capture cycles.
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$grade eq "108"} {
+  # test_mode is static, and scan_en changes only between shift cycles of
+  # 40 ns, more than three functional cycles (3 x 9.259 = 27.777 ns), so
+  # the layout flow gives both three cycles, as the top's does. The shift
+  # mode times scan_en against the 40 ns clock itself, and that sign-off
+  # timing is what this exception rests on. The 86.4 MHz grade, where the
+  # single cycle fits, keeps release 1.2's flow constraints.
+  set_multicycle_path -setup 3 -from [get_ports {test_mode scan_en}]
+  set_multicycle_path -hold 2 -from [get_ports {test_mode scan_en}]
 }
 
 # port drivers and loads

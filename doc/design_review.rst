@@ -177,8 +177,15 @@ those of the patched testbench.
        a clock that stops with no sweep active.
      - serious
      - Every mask register is on the ungated top clock.
-     - ``exclude`` (a write and a rejected header in an idle gap). A write
-       in the cycle of the standby clear is not run.
+     - ``exclude`` (a write and a rejected header in an idle gap) and
+       ``exclude_standby``: mask 9 is written on the beat of the standby
+       clear, 2^20 beats after the last accepted trigger, and the next
+       header follows on the six beats after it. That sweep must be summed
+       with mask 9 and find all history stale, and the mask must hold for
+       the sweep after. The run fails unless the write lands on that beat
+       with no trigger accepted in between, and ``+offset=1`` moves the
+       write to the cycle in which the clear leaves the timer. It fails on
+       a copy of the RTL that drops the write in the clear's cycle.
    * - E3
      - The decoder is in the west top and the combiner at the east end. The
        configuration chain through the partitions has no spare bit.
@@ -230,3 +237,105 @@ those of the patched testbench.
      - The interface and the specification give the ``sum_exclude``
        register and a sum of the values present and not excluded.
      - the documents of release 1.2
+
+108 MHz grade (release 1.3)
+---------------------------
+
+The plan for the 108 MHz grade, the specification's section of that name,
+was reviewed from the requirements and the section before its layout
+scripts were written, by working concrete paths through the libraries,
+the RTL and the layouts of release 1.2 and of the grade's first build
+(run 12). Rows G1 to G8 give what was found and how release 1.3 answers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Both partition chains started on bank 1's read-data registers
+       (``read_data[64]`` and ``[66]``), next to the scan pins. In func
+       ``scan_in`` reaches their ``SCD``, so the sign-off counts them as
+       port registers, and behind the read chain they would sit 0.60 ns
+       from the mean arrival at the slow corner, over the 0.5 ns window.
+       Hold from ``scan_in[11]`` at the top would fall to about -0.18 ns.
+     - serious
+     - In the grade no chain starts or ends on a read-data register, and
+       hold repair covers the scan paths into them.
+     - the partition's sign-off (``clocks``, port skew in func), ``make
+       flat-timing`` on the grade
+   * - G2
+     - The top's tree builder lines a partition's clock pin up by the
+       latest clock tree path of its view, which the read chain makes the
+       read-data registers' (1.99 ns against 1.01 ns at the slow corner).
+       In run 13 the builder pushed the top's registers 1.1 ns later at the
+       slow corner (mean 3.15 ns against 2.05 ns in release 1.2) to meet it.
+     - serious
+     - Beside each routed view at the slow and fast corners the partition
+       writes a balance view with the read chain's delay set to zero. The
+       top's tree stage reads it, and so does its clock report.
+     - the tree stage's clock report, ``make flat-timing`` (boundary hold)
+       and ``make clock-metrics`` on the grade
+   * - G3
+     - The drop-in holds ports, pins, pin order and outline, but nothing
+       holds the rebuilt top's insertion delay to release 1.2's, on which
+       the chip's pin timing rests.
+     - serious
+     - The integration notes give the grade's insertion delay and pin
+       timing as measured, beside release 1.2's, and the run record
+       compares them.
+     - the sign-off's clock arrival figures of ``irf_top_108`` against
+       ``irf_top_sum_mask``, ``make view-checks``
+   * - G4
+     - The partition's layout constraints timed ``scan_en`` and
+       ``test_mode`` against 9.259 ns with 6.0 ns outside, paths that no
+       sign-off mode times (``scan_en`` to ``SCE`` at -0.09 ns). The plan's
+       +0.72 ns on ``A_MEN`` was such a path.
+     - minor
+     - The grade's layout branch gives both inputs the top's three cycles,
+       resting on the shift mode's timing. The register paths into the
+       SRAMs have +6.0 ns.
+     - the layout's timing reports of run 14
+   * - G5
+     - The onward slack of the read-data registers was stated as +3.41 ns
+       before the schedule and about +2.6 ns after it. The layouts give
+       +2.35 to +2.47 ns before it.
+     - minor
+     - The specification gives run 14's figure, +2.31 ns.
+     - the partition's sign-off setup
+   * - G6
+     - The derivation took 0.29 ns of setup and 0.12 ns of wire, left out
+       0.04 ns of reconvergence credit, and started from the flow's
+       -0.53 ns rather than the -0.57 ns that release 1.2's sign-off
+       scales to.
+     - minor
+     - The derivation uses the library's 0.33 ns, 0.14 ns and the credit,
+       and gives both starting figures. The chain is sized by measurement
+       in the tree stage.
+     - the partition's sign-off setup on the read-data registers
+   * - G7
+     - The read chain moves the mean arrival that the port budgets count
+       from (+0.16 ns slow, +0.07 ns fast), and the plan did not say where
+       in the flow the chain goes in.
+     - minor
+     - The specification states the shift. The chain goes in right after
+       the tree, before the constraints are read again and timing is
+       repaired, and its cells are kept from repair.
+     - the partition's sign-off (output hold), the tree stage's log
+   * - G8
+     - Figures that follow the period were not restated: the standby clear
+       comes after 2^20 cycles, 9.71 ms at 108 MHz against 12.1 ms, and the
+       interface and integration pages gave 86.4 MHz values only. The
+       requirements give no longest sweep interval to hold the clear
+       against.
+     - minor
+     - The specification gives the clear's time in both grades, and the
+       interface and integration pages give the grade's clock and budgets.
+     - the release bench at 9.259 ns in ``irf_top_108``'s sign-off
+       (``standby``)
+

@@ -23,7 +23,9 @@ Top ports
    * - ``clk_video``
      - in
      - 1
-     - Video clock, 86.4 MHz (11.574 ns) in ``func``, 25 MHz in ``shift``.
+     - Video clock, 86.4 MHz (11.574 ns) in ``func`` in release 1.2 and
+       108 MHz (9.259 ns) in the 108 MHz grade (release 1.3), 25 MHz in
+       ``shift``.
    * - ``rst_n``
      - in
      - 1

@@ -287,6 +287,8 @@ input and output delays of the link ports stay at 4.6 ns and 5.8 ns, since
 the front end and the scan converter are the same parts. The constraints
 read the grade from ``IRF_GRADE`` (``86.4`` or ``108``), which sets the
 functional period, the partition's link budgets and the top's reset bound.
+Every cycle count is the same in both grades, so the standby clear comes
+after 2^20 cycles, 12.1 ms at 86.4 MHz and 9.71 ms at 108 MHz.
 
 Clock schedule
 ~~~~~~~~~~~~~~
@@ -294,67 +296,78 @@ Clock schedule
 At 9.259 ns the SRAM read path is the only path that does not fit. Its
 setup slack at the slow corner is
 
-  slack = (R - S) + T - U - t_su - t_co - t_w
+  slack = (R - S) + T - U - t_su - t_co - t_w + c
 
 where S is the late arrival at the SRAM clock pin, R the early arrival at
 the read-data register, T the period, U the setup uncertainty (0.35 ns),
-t_su the register's setup time (0.29 ns), t_co the SRAM's clock-to-output
-with the late derate (9.48 ns) and t_w the wire and buffer to the
-register (0.12 ns). This gives slack = (R - S) - 0.98 ns. The 86.4 MHz
-tree puts the SRAMs 0.49 ns ahead (S = 0.55 ns, R = 1.03 to 1.05 ns,
-estimated at global route), which leaves -0.53 ns at 9.259 ns.
+t_su the register's setup time (0.33 ns), t_co the SRAM's clock-to-output
+with the late derate (9.48 ns), t_w the wire and buffer to the register
+(0.14 ns) and c the reconvergence credit of the shared clock path
+(0.04 ns). This gives slack = (R - S) - 1.00 ns. The 86.4 MHz tree puts
+the SRAMs 0.48 ns ahead, which leaves -0.52 ns at 9.259 ns on the flow's
+extraction (run 12) and about -0.57 ns on the sign-off's, scaled from
+release 1.2's +1.744 ns.
 
 The SRAM clock pins keep their place on the root net, one buffer a
 column, since they cannot be clocked much earlier. Instead each bank's
-read-data registers are clocked later: a delay chain is inserted between
-the bank's read gate and the subtree that the gate drives, so the gate
-and its enable keep the partition's normal timing. The chain is sized so
-that R - S is at least 1.30 ns at the slow corner, which leaves at least
-+0.32 ns on the read path.
+read-data registers are clocked later: a chain of delay cells is inserted
+between the bank's read gate and the subtree that the gate drives, so the
+gate and its enable keep the partition's normal timing. The chain goes in
+during the tree stage, right after the tree is built and before the
+constraints are read again and timing is repaired, and its cells are kept
+from repair. It is sized by measurement: delay cells are added until R - S
+is at least 1.30 ns at the slow corner, which leaves at least +0.30 ns on
+the read path in the flow.
 
 .. list-table::
    :header-rows: 1
 
-   * - Arrival (ns)
-     - Slow, 86.4 MHz tree
-     - Slow, planned
-     - Fast, 86.4 MHz tree
-     - Fast, planned
+   * - Arrival (ns), routed
+     - Slow, run 12
+     - Slow, run 14
+     - Fast, run 12
+     - Fast, run 14
    * - SRAM clock pins, late
-     - 0.55
-     - 0.55
-     - 0.25
-     - 0.25
+     - 0.48
+     - 0.48
+     - 0.21
+     - 0.21
    * - read-data registers, early
-     - 1.00 to 1.05
-     - at least 1.85
-     - 0.43 to 0.46
-     - about 0.8
+     - 0.96 to 1.00
+     - 1.92 to 1.96
+     - 0.40 to 0.42
+     - 0.81 to 0.84
    * - other registers, mean of late
-     - 1.19
-     - 1.19
-     - 0.52
-     - 0.52
+     - 1.11
+     - 1.12
+     - 0.47
+     - 0.49
+   * - lead R - S
+     - 0.48
+     - 1.44
+     - 0.19
+     - 0.60
 
-The chain's cells slow down with the rest of the tree, so at the fast
-corner it adds about 0.35 ns for 0.8 ns at the slow corner. What the
-schedule takes elsewhere:
+Run 14 has a ``dlygate4sd3``, two ``dlygate4sd1`` and a ``buf_8`` driver
+after each read gate, and +0.44 ns on the read path. What the schedule
+takes elsewhere:
 
 * Onward paths from the read-data registers lose the chain's delay. Their
-  worst path, through the tag compare into the write-back data, has
-  +3.41 ns at 9.259 ns before the schedule, so about +2.6 ns after it.
-* Hold at the read-data registers gains the SRAM's clock-to-output. At
-  the fast corner it is 3.13 ns with the early derate, against about
-  0.6 ns of skew and the register's hold time, so the margin is above
-  2 ns.
-* The SRAM inputs keep their schedule. The address, data and enable
-  registers launch about 0.55 ns after the SRAM clock at the slow corner,
-  as in the 86.4 MHz grade, which leaves +0.72 ns on the worst of them
-  (``A_MEN``) at 9.259 ns and keeps their hold margin.
-* The scan path into a read-data register sees the chain as hold, about
-  0.35 ns at the fast corner, and gets hold repair. The read-data
-  registers stay on the scan enable's port paths in shift, where the
-  window for their arrival is 3% of the 40 ns shift period.
+  worst, into the rank network's sort stage, has +2.31 ns in run 14.
+* Hold at the read-data registers gains the SRAM's clock-to-output, 3.13 ns
+  at the fast corner with the early derate, against 0.60 ns of lead.
+* The SRAM inputs keep their schedule. Their registers launch about
+  0.55 ns after the SRAM clock at the slow corner, as in the 86.4 MHz
+  grade, which leaves +6.0 ns of setup (``A_MEN``) and +0.06 ns of hold
+  (``A_DIN``) in run 14.
+* The scan path into a read-data register sees the chain as hold, and gets
+  hold repair. No chain starts or ends on a read-data register, since a
+  scan port would then time its budget against that register's clock.
+  The read-data registers stay on the scan enable's port paths in shift,
+  where the window for their arrival is 3% of the 40 ns period.
+* The port budgets count from the mean arrival at the registers, which the
+  read-data registers move by about +0.16 ns at the slow corner and
+  +0.07 ns at the fast corner.
 
 A multicycle path on the read (each bank reads at most every other cycle)
 is not used. The read-data register takes the SRAM output on the first
@@ -366,12 +379,15 @@ Budgets
 ~~~~~~~
 
 The partition gives the outside 4.8 ns of the 9.259 ns period on every
-link port, in and out, which leaves 4.459 ns for its own half. A
-crossing from one partition to the next meets the period when each half
-meets its budget and the channel wire and the skew between the two
-partitions' port registers take no more than 4.8 + 4.8 - (T - U) =
-0.69 ns. The 30 um channel takes about 0.02 ns. The scan and test ports
-keep 6.0 ns, since they are timed against the 40 ns shift clock.
+link port, in and out, which leaves 4.109 ns after the uncertainty for
+its own half. A crossing from one partition to the next meets the period
+when each half meets its budget and the channel wire and the skew between
+the two partitions' port registers take no more than
+4.8 + 4.8 - (T - U) = 0.69 ns. The 30 um channel takes about 0.02 ns. The
+scan and test ports keep 6.0 ns, since they are timed against the 40 ns
+shift clock. In the layout flow the scan enable and ``test_mode`` get
+three cycles, as at the top, because no sign-off mode times them against
+the functional clock.
 
 At the top, ``in_*`` leaves T - U - 4.6 = 4.31 ns to the input registers
 and ``out_*`` leaves 3.11 ns from the output registers. Release 1.2 had
@@ -382,12 +398,17 @@ at the top falls from 10.0 ns to 9.0 ns, within one cycle of the grade,
 against a longest release path of 4.8 ns.
 
 Hold across the partition boundary does not depend on the period. The
-four partition gates stay at the root, and the top's tree balances each
-branch against the insertion delay of the grade's own partition views.
-The partition's port registers are not read-data registers, so the
-schedule does not move them, and the margin of about 0.13 ns at the fast
-corner with zero skew is kept. ``make flat-timing`` judges it on the
-grade's routed hierarchy.
+four partition gates stay at the root, and the top's tree builder lines
+each partition's clock pin up by the latest clock tree path of the
+partition's Liberty view. In this grade that path runs to the read-data
+registers, 0.9 ns later at the slow corner than the port registers, which
+would clock the partitions' port registers early against the top's, or
+push the whole top later (run 13). The partition therefore also writes a
+balance view at the slow and fast corners, the same model with the read
+chain's delay set to zero, and the top's tree stage reads it in place of
+the real view. The margin of about 0.13 ns at the fast corner with zero
+skew is then kept, and ``make flat-timing`` judges it on the grade's
+routed hierarchy.
 
 Scan
 ----

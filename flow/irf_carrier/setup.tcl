@@ -48,3 +48,9 @@ set scan_column_width 20.0
 set scan_swap {{^sg13g2_dfrbp(q?)_([0-9]+)$} {sg13g2_sdfrbp\1_\2}}
 set scan_in_pin SCD
 set scan_enable_pin SCE
+
+# The 108 MHz grade clocks the read-data registers late (clock.tcl), so no
+# chain starts or ends on one.
+if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
+  set scan_end_exclude {*u_bank*.read_data*}
+}

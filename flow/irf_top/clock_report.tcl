@@ -37,6 +37,11 @@ proc mean {values} {
 foreach corner $corners {
   set key [string toupper $corner]
   set lib [lindex $::env(MACRO_LIB_$key) 0]
+  # a partition with a balance view is lined up by it
+  set balance [string map {6_final_ 6_final_balance_} $lib]
+  if {$balance ne $lib && [file exists $balance]} {
+    set lib $balance
+  }
   set boundary {}
   set all {}
   foreach pin [all_registers -rise_clock clk_video -edge_triggered -clock_pins] {

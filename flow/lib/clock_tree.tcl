@@ -34,3 +34,8 @@ dict for {x members} $columns {
 }
 global_connect
 detailed_placement
+
+# clock schedule
+if {[info exists clock_schedule]} {
+  source [file join $flow_dir $block_name $clock_schedule]
+}

@@ -19,10 +19,27 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+# Flops named by scan_end_exclude are clocked apart from the rest, and
+# neither start nor end a chain, where a scan port's budget would count
+# from their clock.
+proc can_start_chain {inst} {
+  if {[info exists ::scan_end_exclude]} {
+    foreach pattern $::scan_end_exclude {
+      if {[string match $pattern [$inst getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # A chain may not end on a synchronizer's first stage, which has its data
 # input tied high and must feed nothing but the next stage. Nor may it end on
 # a flop that already drives a port, which scan_out would then share.
 proc can_end_chain {inst} {
+  if {![can_start_chain $inst]} {
+    return 0
+  }
   set q_net [[$inst findITerm Q] getNet]
   if {$q_net ne "NULL" && [llength [$q_net getBTerms]]} {
     return 0
@@ -111,6 +128,8 @@ if {[llength $striped]} {
       lappend keyed [list {*}$key $inst]
     }
     set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
+    for {set first 0} {$first < [llength $ordered] - 1 && ![can_start_chain [lindex $ordered $first]]} {incr first} {}
+    set ordered [concat [list [lindex $ordered $first]] [lreplace $ordered $first $first]]
     for {set last [expr {[llength $ordered] - 1}]} {$last > 0 && ![can_end_chain [lindex $ordered $last]]} {incr last -1} {}
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     lset chains $chain $ordered
