@@ -505,6 +505,7 @@ bus-plan: export BUS_PLAN_PARTITION_NETLIST := $(HIER_PARTITION).v
 bus-plan: export BUS_PLAN_SPEC := doc/specification.rst
 bus-plan: export BUS_PLAN_LIBS := $(CELL_LIB_TYP) $(SRAM_LIB_TYP)
 bus-plan: export BUS_PLAN_DOC := $(BUS_PLAN_DOC)
+bus-plan: export BUS_PLAN_TITLE ?=
 bus-plan:
 	@$(call need,$(BUS_PLAN_TOP_DEF) $(BUS_PLAN_PARTITION_LEF) $(BUS_PLAN_PARTITION_NETLIST))
 	@mkdir -p $(BUS_PLAN_DIR)
@@ -532,7 +533,7 @@ view-checks:
 	  for corner in $(VIEW_CORNERS); do \
 	    log=$(HIER_OUT)/views/$$level.$$corner.log; mkdir -p $(HIER_OUT)/views; \
 	    BLOCK=$$level CORNER=$$corner WORK_DIR=$(HIER_OUT)/views/$$level.$$corner VIEWS_DIR=$$views \
-	      MACRO_LEF= MACRO_LIB_SLOW= MACRO_LIB_TYP= MACRO_LIB_FAST= \
+	      PARTITION_VIEWS=$(VIEWS_irf_carrier) MACRO_LEF= MACRO_LIB_SLOW= MACRO_LIB_TYP= MACRO_LIB_FAST= \
 	      openroad -exit -no_init -no_splash scripts/check_liberty.tcl > $$log 2>&1 || status=1; \
 	    grep '^liberty:' $$log || { tail -n 5 $$log; status=1; }; \
 	  done; \
@@ -734,7 +735,7 @@ GRADE_CHECKS := GRADE=108 HIER_OUT=build/hier_108 HIER_TOP=$(GRADE_TOP)/6_final 
   CLOCK_METRICS_DB=$(GRADE_TOP)/6_final.odb XPROP_RTL=$(SUM_MASK_COPY)/rtl \
   XPROP_NETLIST=$(GRADE_PARTITION)/3_place.v XPROP_DIR=build/hier_108/xprop POWER_PLUSARGS=+period_ns=9.259 \
   GATE_RUNS_TOP=$(GRADE_TOP)/6_final.v GATE_RUNS_PARTITION=$(GRADE_PARTITION)/6_final.v \
-  GATE_RUNS="$(GRADE_RUNS)" BUS_PLAN_DOC=doc/bus_plan_108.rst
+  GATE_RUNS="$(GRADE_RUNS)" BUS_PLAN_DOC=doc/bus_plan_108.rst BUS_PLAN_TITLE="Bus plan of the 108 MHz grade as built"
 GRADE_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics gate-runs
 
 .PHONY: signoff own-checks own-checks-108

@@ -378,6 +378,81 @@ top's tree balances each partition branch against that insertion delay.
 The bus plan as built is in ``doc/bus_plan.rst``, which ``make bus-plan``
 writes from the routed top.
 
+108 MHz grade (release 1.3)
+---------------------------
+
+Release 1.3 is the same block for a 216 MHz ADC, with ``clk_video`` at
+108 MHz (9.259 ns) in functional use and 25 MHz in scan shift. It has
+release 1.2's function and registers and is a drop-in for it: the die, the
+outline, the ports, the pins and their order are the same, at the top and
+at the partition. ``make views BLOCK=irf_top GRADE=108`` builds both levels
+from the sources, and the views lie in ``build/irf_top_108`` and
+``build/irf_carrier_108`` under the names of the table under Hand-off
+views. The figures below come from run 14 (``runs/014-balance-views.rst``).
+
+The front end's 4.6 ns and the scan converter's 5.8 ns stay as they are,
+and now take a larger share of the period. Inside the block the
+partition's link ports give the outside 4.8 ns of the 9.259 ns period
+instead of 6.0 ns, on both sides, and the scan and test ports keep 6.0 ns.
+
+The top's tree is rebuilt, and its insertion delay, as the sign-off
+measures it at the port registers, differs from release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.2 (ns)
+     - 108 MHz grade (ns)
+   * - slow
+     - 2.069
+     - 2.402
+   * - typical
+     - 1.370
+     - 1.505
+   * - fast
+     - 0.967
+     - 0.997
+
+The chip's clock to the front end and the scan converter must be balanced
+to these figures, or the difference taken from its own budgets. The
+Liberty views keep every arc. Read as the largest entry of each table,
+these move against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - minimum period of ``clk_video``
+     - 7.474 to 7.159 ns
+     - 3.235 to 3.182 ns
+   * - ``in_*`` hold
+     - up by at most 0.15 ns
+     - down by 0.05 ns
+   * - ``in_*`` setup
+     - up by 0.02 ns
+     - up by 0.09 ns
+   * - clock to ``out_*``
+     - up by at most 0.42 ns
+     - up by at most 0.19 ns
+
+The partition clocks its 256 read-data registers later on purpose, to fit
+the SRAM read into the shorter period: about 0.95 ns at the slow corner and
+0.4 ns at the fast corner later than release 1.2's tree does. Its Liberty views
+therefore give a latest clock tree path of about 1.99 ns at the slow
+corner, where release 1.2's give 1.01 ns. A tree builder that balances the
+partition by that path clocks its port registers early. The top's own tree
+is balanced by the balance views ``6_final_balance_{slow,fast}.lib``, the
+same models with that delay left out, and a chip that places the partition
+itself must do the same.
+
+Standard-cell power at the typical corner with 108 MHz activity is
+48.22 mW at full load and 6.09 mW with no sweep active (12.6%), against
+37.91 mW and 4.82 mW in release 1.2. The standby clear comes after 2^20
+cycles without a trigger, which is 9.71 ms at 108 MHz.
+
 Layout status
 -------------
 

@@ -321,5 +321,52 @@ levels of release 1.2, where both pass, and ``make gate-runs-bad`` on
 release 1.1's top, where ``exclude`` must fail on the output word (it does,
 at bin 0 of its first excluding sweep).
 
-Not run for release 1.2: a ``CFG_CONTROL`` write in the cycle of the
-standby clear (review row E2).
+Review row E2 has a directed run of its own since release 1.3.
+``exclude_standby`` resets, sets rank 1 and threshold 0 so that stale and
+fresh bins differ at the ports, and writes mask 6. Sweep 0 fills the
+history and sweep 1 (mask 6) is fresh. After 2^20 quiet beats it writes
+mask 9 on the beat of the standby clear, the beat on which the
+``collision +offset=0`` run puts its trigger, and the next header follows
+on the six beats after it. That sweep must be summed with mask 9 and find
+every bin stale, and the sweep after it must keep mask 9. Scenario checks
+fail the run unless no header was accepted since sweep 1, mask 6 is still
+pending on the write beat and mask 9 one beat later, and the model counts
+exactly one standby clear. ``+offset=K`` moves the write K beats from the
+clear. The run takes about 11 s and would push the sign-off's bench over
+its 40 s budget, which gates and mutants repeat many times, so it is not in
+the extra bench. ``make directed-runs`` runs it in RTL at 11.574 and
+9.259 ns and with ``+offset=1`` (CI), and ``make gate-runs`` on the routed
+netlists of release 1.2 and of the 108 MHz grade. It failed with 1,019
+mismatches on a copy of the patched RTL that drops a configuration write in
+the cycle of the clear (``control_write & ~clear_due``), which ``exclude``
+and ``exclude_timing`` both pass. Dropping the write one cycle later is
+caught only with ``+offset=1``, so the default run covers the clear's own
+cycle alone.
+
+108 MHz grade (release 1.3)
+---------------------------
+
+The grade has release 1.2's RTL and testbench, so its bench, coverage and
+mutants are release 1.2's, run at the grade's period: the sign-off adds
+``+period_ns=9.259`` to every run of ``irf_carrier_108`` and
+``irf_top_108``, and its extra bench takes ``exclude`` and
+``exclude_timing``. The own checks of the grade's hierarchy
+(``make own-checks-108``) are those of release 1.2 on the ``_108`` builds:
+floorplan and scan chains at both levels, scan shift through all 12
+chains, equivalence of both final netlists with release 1.2's RTL,
+four-state reset, flat timing, idle power with the bench at 9.259 ns, the
+bus plan (``doc/bus_plan_108.rst``), the view checks, the clock metrics and
+the three directed runs on the netlists.
+
+Two checks were changed for the grade. The Liberty view check built the
+top's reference session with release 1.2's partition views whatever the
+views under test, and failed the grade's top on ``scan_en`` setup by
+1.86 ns. It now takes the partition's views from ``PARTITION_VIEWS``. The
+bus plan takes its title from ``BUS_PLAN_TITLE``.
+
+The read chain has no check of its own beyond the sign-off's timing and
+the tree stage's log, which stops the flow when six steps do not reach the
+lead. The balance views are written by the same command as the real views
+with the chain's delay set to zero, and nothing checks them against the
+real views beyond the top's tree report and flat timing across the
+boundary.

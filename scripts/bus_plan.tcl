@@ -508,8 +508,12 @@ foreach file [list $::env(BUS_PLAN_TOP_DEF) $::env(BUS_PLAN_PARTITION_LEF) $::en
   puts $out "   $file (sha256 [hash $file]...)"
 }
 puts $out ""
-puts $out "Bus plan as built"
-puts $out "================="
+set title "Bus plan as built"
+if {[info exists ::env(BUS_PLAN_TITLE)] && $::env(BUS_PLAN_TITLE) ne ""} {
+  set title $::env(BUS_PLAN_TITLE)
+}
+puts $out $title
+puts $out [string repeat = [string length $title]]
 puts $out ""
 if {[llength $failed]} {
   set verdict "The layout deviates from the plan in [llength $failed] places, which\nmake bus-plan lists."

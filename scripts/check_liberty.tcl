@@ -37,8 +37,9 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_lib $platform/lib/sg13g2_stdcell_$cell_corner.lib
 if {$block eq "irf_top"} {
-  set macro_lef [file join $repo build irf_carrier 6_final.lef]
-  set macro_lib [file join $repo build irf_carrier 6_final_$corner.lib]
+  set partition [setting PARTITION_VIEWS [file join $repo build irf_carrier]]
+  set macro_lef [file join $partition 6_final.lef]
+  set macro_lib [file join $partition 6_final_$corner.lib]
 } else {
   set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
   set macro_lef $platform/lef/$sram.lef
