@@ -130,10 +130,12 @@ picture: $(OUT)/placed.png
 # A stage runs again when the hash of its inputs changes, whatever their
 # dates. Each .inputs file is rewritten only when its content differs.
 # $(call inputs,FILES,WORDS)
+# The new hash goes to a file of the shell's own, so that two make calls
+# that judge the same stage side by side never share one.
 define inputs
 	@mkdir -p "$$(readlink -m $(@D))"
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 $(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) $(if $(VARIANT),$(PATCHED_$(VARIANT))) \
