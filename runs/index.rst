@@ -184,3 +184,47 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,046, 648,327, 650,910
      - ``011-release-1.2.rst``
+   * - 12
+     - 8c10f4d
+     - ``irf_carrier_108``, ``irf_top_108``
+     - 108 MHz grade on release 1.2's flow, routed, no sign-off
+     - -0.516, +1.623
+     - -48.740 (100 worst ends), 0
+     - +0.041, +0.106
+     - 7 edges, 2 edges
+     - not run
+     - not read
+     - ``012-grade-108-first-build.rst``
+   * - 13
+     - 61452be
+     - ``irf_carrier_108``, ``irf_top_108``
+     - read schedule in the partition, routed; top's tree only
+     - +0.442 (partition)
+     - 0
+     - +0.043 (partition)
+     - 7 edges (partition)
+     - not run
+     - not read
+     - ``013-read-schedule.rst``
+   * - 14
+     - 61452be
+     - ``irf_carrier_108``, ``irf_top_108``
+     - balance views; partition SIGNOFF PASS (with its record), top signed off in part
+     - +0.444, +1.677
+     - 0
+     - +0.052, +0.121
+     - 7 edges, 3 edges
+     - 0 (partition), not run (top)
+     - 150,746, 661,790
+     - ``014-balance-views.rst``
+   * - 15
+     - 61452be
+     - ``irf_top_108``
+     - partition gates on a root buffer of their own, routed, not kept
+     - +1.843
+     - 0
+     - +0.100
+     - 1 edge
+     - not run
+     - not read
+     - ``015-partition-root.rst``

@@ -59,6 +59,26 @@ irf_top,setup_slack_ns,4.33457
 irf_top,synth_cells,15254
 irf_top,timed_endpoints,38232
 irf_top,wire_length_um,2.02686e+06
+irf_top_108,bench_cycles,51254
+irf_top_108,bench_idle_end_ns,297061
+irf_top_108,bench_idle_start_ns,19261
+irf_top_108,bench_latency_cycles,19
+irf_top_108,bench_sustained_end_ns,474482
+irf_top_108,bench_sustained_start_ns,57273
+irf_top_108,bench_throughput_pct,100
+irf_top_108,cell_area_um2,661788
+irf_top_108,core_area_um2,1.12416e+07
+irf_top_108,die_area_um2,1.12972e+07
+irf_top_108,excepted_endpoints,1002
+irf_top_108,exceptions,5
+irf_top_108,hold_slack_ns,0.121102
+irf_top_108,max_delays_ns,9
+irf_top_108,period_ns,9.259
+irf_top_108,power_mw,251.655
+irf_top_108,setup_slack_ns,1.67668
+irf_top_108,synth_cells,15401
+irf_top_108,timed_endpoints,38344
+irf_top_108,wire_length_um,2.04611e+06
 irf_top_sum_mask,bench_cycles,51254
 irf_top_sum_mask,bench_idle_end_ns,371294
 irf_top_sum_mask,bench_idle_start_ns,24074
