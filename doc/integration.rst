@@ -405,13 +405,13 @@ measures it at the port registers, differs from release 1.2's:
      - Release 1.2 (ns)
      - 108 MHz grade (ns)
    * - slow
-     - 2.069
+     - 2.073
      - 2.402
    * - typical
-     - 1.370
+     - 1.373
      - 1.505
    * - fast
-     - 0.967
+     - 0.969
      - 0.997
 
 The chip's clock to the front end and the scan converter must be balanced

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a 108 MHz grade (9.259 ns) of release 1.2 (commit e5932d0),
+for a 216 MHz ADC. Run 16 (``runs/016-release-1.3.rst``) built every
+level of releases 1.2 and 1.3 from a clean checkout of commit ddf6b19 with
+an empty build folder, and ``make signoff SIGNOFF_FLAGS=--release`` gave
+SIGNOFF PASS for ``irf_carrier``, ``irf_top``, ``irf_top_sum_mask``,
+``irf_carrier_108`` and ``irf_top_108``, with the release bars on each.
+Runs 12 to 15 record the grade's closure.
+
+What changed
+~~~~~~~~~~~~
+
+The function, the registers and the RTL are release 1.2's: the locked RTL
+with ``eco/sum_mask/rtl.patch``. The grade is built in full from synthesis,
+not as an ECO, into ``build/irf_carrier_108`` and ``build/irf_top_108``.
+The die, the outline, the ports, the pins and their order are release
+1.2's at both levels, held by the sign-off's ``frozen`` check.
+
+* The constraints choose the grade by ``IRF_GRADE``: the functional period,
+  the partition's link budgets (4.8 ns outside, in place of 6.0 ns) and the
+  top's bound on the reset's release (9.0 ns). The link ports keep 4.6 ns
+  in and 5.8 ns out.
+* Each bank's read-data registers are clocked 1.44 ns after the SRAM clock
+  pins at the slow corner by a delay chain after the bank's read gate,
+  which the partition's tree stage sizes by measurement.
+* The partition writes balance views beside its routed views, and the
+  top's tree stage reads them, so the partitions' port registers line up
+  with the top's.
+* The top's insertion delay is 2.402, 1.505 and 0.997 ns at the slow,
+  typical and fast corners (release 1.2: 2.073, 1.373 and 0.969 ns), and
+  the clock-to-output arcs of ``out_*`` are up to 0.42 ns later at the slow
+  corner. ``doc/integration.rst`` gives what the chip must allow for.
+* Standard-cell power rises with the clock, from 37.91 to 48.22 mW at full
+  load and from 4.82 to 6.09 mW with no sweep active (12.6%).
+
+Release 1.2 is built and signed off as before, and its DEF, netlist and
+SPEF are byte-identical to those built from e5932d0 at both levels and for
+the ECO. The patched testbench gains ``exclude_standby``, a
+``CFG_CONTROL`` write in the cycle of the standby clear (review row E2).
+
+Open in release 1.3: the top's clock tree has 1,900 buffers against the
+1,500 of release 1.1's target, 11 to 13 cells from the pin to a register,
+and 0.382 ns of skew at the slow corner (``signoff/pending``).
+
 Release 1.2
 -----------
 

@@ -50,9 +50,56 @@ SRAM clock pins at the slow corner, early against late:
      - 2
      - 0
 
+The worst read path after the schedule, on the routed partition (func
+mode, slow corner, the flow's extraction):
+
+.. code-block:: text
+
+   Startpoint: u_history.u_bank1.u_sram_low.u_macro
+   Endpoint: u_history.u_bank1.read_data[25]$_DFF_P_
+      0.304 ^ clkbuf_0_clk_video/X (sg13g2_buf_16)
+      0.480 ^ u_history.u_bank1.u_sram_low.u_macro/A_CLK
+      9.961 ^ u_history.u_bank1.u_sram_low.u_macro/A_DOUT[25]
+     10.087 ^ u_history.u_bank1.read_data[25]$_DFF_P_/D
+      9.687 ^ u_history.u_bank1.u_read_gate.u_cell/GCLK (sg13g2_slgcp_1)
+      9.881 ^ u_history_u_bank1_u_read_gate_u_cell_read_delay_23744/X (sg13g2_dlygate4sd1_1)
+     10.072 ^ u_history_u_bank1_u_read_gate_u_cell_read_delay_13742/X (sg13g2_dlygate4sd1_1)
+     10.636 ^ u_history_u_bank1_u_read_gate_u_cell_read_delay_03740/X (sg13g2_dlygate4sd3_1)
+     10.764 ^ u_history_u_bank1_u_read_gate_u_cell_read_driver3738/X (sg13g2_buf_8)
+     11.179 ^ u_history.u_bank1.read_data[25]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+     10.529   data required time
+      0.442   slack (MET)
+
+Arrivals on the routed partition (ns), against run 12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Slow, early, run 12
+     - Slow, early, run 13
+     - Fast, early, run 12
+     - Fast, early, run 13
+   * - SRAM clock pins (late)
+     - 0.475 to 0.480
+     - 0.475 to 0.480
+     - 0.204 to 0.208
+     - 0.207 to 0.213
+   * - read-data registers
+     - 0.957 to 0.996
+     - 1.918 to 1.964
+     - 0.404 to 0.424
+     - 0.811 to 0.837
+   * - other registers (mean of late)
+     - 1.108
+     - 1.123
+     - 0.470
+     - 0.485
+
 After the schedule the worst path out of the read-data registers, into the
 rank network's sort stage, has +2.31 ns, and hold repair covered the scan
-paths into them (+0.10 ns at the fast corner).
+paths into them (+0.10 ns at the fast corner). The SRAM inputs keep +6.0 ns
+of setup and +0.06 ns of hold.
 
 The top
 -------

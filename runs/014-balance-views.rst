@@ -80,7 +80,7 @@ the partition's report, which was in another output folder.
      - +0.135
      - +0.121
    * - top insertion delay, slow / typical / fast (ns)
-     - 2.069 / 1.370 / 0.967
+     - 2.073 / 1.373 / 0.969
      - 2.402 / 1.505 / 0.997
    * - flat setup, slow corner (ns)
      - +1.751 at 11.574 ns

@@ -228,3 +228,14 @@ had them. Area is the placed standard-cell area.
      - not run
      - not read
      - ``015-partition-root.rst``
+   * - 16
+     - ddf6b19
+     - all five configurations
+     - release 1.3 with release 1.2 (SIGNOFF PASS for all five, with ``--release``)
+     - +1.744, +4.335, +3.981, +0.444, +1.677
+     - 0
+     - +0.077, +0.134, +0.135, +0.052, +0.121
+     - as runs 8, 10 and 14
+     - 0
+     - 148,046, 648,327, 650,909, 150,746, 661,788
+     - ``016-release-1.3.rst``
