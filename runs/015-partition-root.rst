@@ -47,7 +47,7 @@ root, and the tree stayed as large and as late:
 What it decided
 ---------------
 
-The partition gates' place on the tree is not what makes it large; the
-branches to the array are (run 14). The change was taken out again, and
-the buffer target of the top's tree stays open for the grade in
-``signoff/pending``.
+The partition gates' feed alone is not what makes the tree large: the
+builder delayed the gates again behind two levels of ``sg13g2_buf_2``, and
+padded the array's branches as in run 14. The change was taken out again.
+Run 17 tried the whole tree's root at the pin.

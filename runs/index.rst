@@ -239,3 +239,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,046, 648,327, 650,909, 150,746, 661,788
      - ``016-release-1.3.rst``
+   * - 17
+     - f19f075
+     - ``irf_top_108``
+     - the whole tree behind a root buffer at the pin; stopped at the tree stage's placement check, not kept
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - ``017-root-at-pin.rst``
