@@ -131,8 +131,9 @@ the same beat are ordinary samples.
      - Bit 0 enables the filter. Bits 4 to 1 give ``sum_exclude[3:0]``
        (release 1.2). Bits 12 to 5 are ignored.
    * - 7
-     - reserved
-     - Rejected.
+     - ``CFG_CLEAR``
+     - Asks for a history clear (release 1.4, 108 MHz grade). The payload
+       is ignored.
 
 A header is six packet words on six consecutive beats: ``HDR_LENGTH``,
 ``HDR_ORDER`` and four ``HDR_OFFSET``. The beat after the last word is the
@@ -146,8 +147,9 @@ the following holds:
   well,
 - T0 is less than 16 beats after the previous accepted trigger.
 
-``HDR_ORDER`` or ``HDR_OFFSET`` outside a header, type 7, and ``CFG_RANK``
-with K = 0 or K above ``WINDOW`` are rejected. A rejected configuration
+``HDR_ORDER`` or ``HDR_OFFSET`` outside a header, and ``CFG_RANK`` with
+K = 0 or K above ``WINDOW`` are rejected. Before release 1.4, and in the
+86.4 MHz grade, type 7 is rejected as well. A rejected configuration
 write leaves the register unchanged. Every rejection gives one
 ``out_error`` pulse, 2 cycles after the beat that decided it. A bad length,
 a bad slot order and a short trigger spacing are decided at the sixth
@@ -200,6 +202,26 @@ cycle of bin 0. A value holds until the next write, and every
 Software that wrote ones into bits 4 to 1 of ``CFG_CONTROL`` before release
 1.2, where they were ignored, now leaves those carriers out of the sum.
 Software that wrote zeros there sees no change.
+
+History clear
+-------------
+
+The radar sends ``CFG_CLEAR`` when the range scale changes, because every
+bin's history then belongs to another range. A ``CFG_CLEAR`` word outside a
+header gives no ``out_error`` and leaves a clear request pending. The
+request is taken over by the next accepted header, like a configuration
+write, and the sweep of that header finds every bin's history stale in all
+four carriers, exactly as the first sweep after a standby clear. The sweep
+in progress when the word arrives keeps its history. Two or more words
+before one accepted header give one clear, and a word in the beat after a
+header's last word belongs to the header after it.
+
+Software that sent type 7 before release 1.4 received an ``out_error`` for
+each such word outside a header and saw no other effect. From release 1.4
+each of those words clears the history of the next accepted sweep, which
+then passes every sample unchanged and restarts its history. Software that
+never sent type 7 sees no change. The 86.4 MHz grade keeps the old
+behaviour.
 
 Timing at the ports
 -------------------
@@ -261,6 +283,29 @@ When requests meet
    * - Standby clear and a header in the same cycle
      - The clear still goes out and reaches every partition before bin 0
        of the new sweep, so the new sweep sees all history as stale.
+   * - ``CFG_CLEAR`` outside a header
+     - No ``out_error``. The first sweep whose header is accepted after the
+       word finds every bin stale in all four carriers.
+   * - ``CFG_CLEAR`` during a sweep
+     - The sweep in progress keeps its history. The clear applies to the
+       sweep of the next accepted header.
+   * - ``CFG_CLEAR``, then a rejected header
+     - The rejected header takes nothing over, so the request stays pending
+       for the next accepted header.
+   * - Two or more ``CFG_CLEAR`` words before one accepted header
+     - One clear, for the sweep of that header.
+   * - ``CFG_CLEAR`` in the beat after a header's last word
+     - The header just completed takes nothing of it. The request waits for
+       the header after it.
+   * - ``CFG_CLEAR`` inside a header
+     - The header is rejected with ``out_error`` and the word is discarded
+       with it, so no clear is pending.
+   * - ``CFG_CLEAR`` during reset or initialization
+     - Ignored, as every beat is.
+   * - ``CFG_CLEAR`` in the cycle of a standby clear
+     - The standby clear goes out as usual and the request stays pending.
+       The next accepted sweep finds every bin stale, which it would have
+       done after the standby clear alone.
    * - Standby longer than 2^21 cycles
      - The clear repeats every 2^20 cycles without a trigger. Each repeat
        finds the limit already cleared.

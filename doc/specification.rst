@@ -410,6 +410,137 @@ the real view. The margin of about 0.13 ns at the fast corner with zero
 skew is then kept, and ``make flat-timing`` judges it on the grade's
 routed hierarchy.
 
+History clear
+-------------
+
+Release 1.4 adds ``CFG_CLEAR`` (packet type 7) to the 108 MHz grade, as a
+metal-only ECO on the top. The 86.4 MHz grade keeps type 7 as a rejected
+word. The partitions are not changed. The clear uses the path of the standby
+clear: a one-cycle pulse from the top's ``clear`` register down the
+configuration chain, which resets the freshness limit of every history.
+
+Logic
+~~~~~
+
+The packet decoder raises ``clear_request`` for a type 7 word outside a
+header and no longer counts such a word as a rejection. Four registers in
+the standby timer carry the request to the first partition, where
+``history_clear`` joins the standby clear on its way into ``u_carrier0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Register
+     - Next state
+   * - ``clear_pending``
+     - Set by ``clear_request``, otherwise cleared by ``header_accepted``.
+       A request in the cycle of an acceptance stays pending for the next
+       header.
+   * - ``clear_armed``
+     - Loaded with ``clear_pending`` by ``header_accepted``, otherwise
+       cleared when bin 0 leaves the crossbar (``crossbar_first``).
+   * - ``clear_launch``
+     - ``clear_armed`` and ``crossbar_first``.
+   * - ``history_clear``
+     - ``clear_launch``, one cycle later.
+
+A rejected header raises no ``header_accepted``, so the request waits.
+Repeated words only set ``clear_pending`` again. A word inside a header
+aborts it as before and raises no request. Beats before ``out_ready`` are
+never decoded.
+
+Reaching every partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the accepted header raise ``header_accepted`` in cycle h. The address
+stage starts in h + 1, the read stage in h + 2, and bin 0 leaves the
+crossbar in b = h + 3, in every slot order and for every offset, since the
+offsets choose rows and not cycles. ``clear_launch`` is high in b + 1 and
+``history_clear`` in b + 2, the cycle in which the standby clear would
+leave its register. Carrier k, counted from the west, sees the
+clear at its history in T = b + 3 + k, and bin 0 reaches the history's first
+access in F = b + 3 + k as well, because the configuration chain and the
+lanes pass the same number of registers.
+
+The history judges a bin one cycle after its access, against the limit of
+the sweep before. When sweeps follow back to back, the previous sweep's last
+bin is accessed in F - 1 and judged in F, so a clear in F - 1 would turn
+that bin stale. A clear in F + 1 would come after bin 0 had taken over the
+old limit. In F itself the clear has priority over bin 0's first access:
+the limit that bin 0 takes over is cleared, the previous sweep's last bin is
+judged against the old one, and every bin of the new sweep is stale.
+
+The same priority drops bin 0's own write from the new sweep's limit. If
+bin 0 is the only valid bin of that sweep, the sweep after it therefore
+finds bin 0 stale, where a standby clear would have left it fresh. Any
+other valid bin of the sweep sets the limit as usual. The partition would
+need a change to avoid this, which a metal-only ECO on the top cannot make.
+
+The partition gates need no extra window. ``header_accepted`` and the
+address stage keep the enable set from h + 1 to at least 24 cycles after
+the sweep's last bin, which covers T = h + 6 to h + 9 for the four
+carriers. The standby clear keeps its own window, which it needs because
+no sweep runs then.
+
+Timing
+~~~~~~
+
+The new logic adds one gate where the rejection is decided, ahead of the
+repeaters that carry it to the ``out_error`` register in the east strip,
+and one gate at the west end of the standby clear's path, between its last
+repeater and the partition pin. Every other new path runs from a register
+through at most four gates to a new register. The packet decoder, the
+header registers and a copy of ``crossbar_first`` lie at the east edge of
+the west strip, so the whole change stays within a few hundred micrometres
+there. At 9.259 ns such paths need no more than about 2 ns at the slow
+corner, including 200 um of wire to a spare cell. The release 1.3 top had
+1.68 ns of setup slack at sign-off. The OR at the partition pin adds its
+delay to a path that already crosses the die, and the layout reports the
+worst paths through the new cells. Hold on the new paths starts from a
+register and passes at least one gate, and a spare delay cell is available
+near every cell if a path falls short.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The change is mapped onto spare cells only, in the form below, in which a
+spare's tied-low input gives each constant 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Function
+     - Spare cells
+     - Count
+   * - ``clear_request``
+     - AND2 of ``packet_valid`` and bit 63, AND2 of bits 62 and 61, AND2
+       of the two, OR2 and OR2 of ``header_step``, MUX2 that gives 0 in a
+       header
+     - 3 AND2, 2 OR2, 1 MUX2
+   * - ``out_error``
+     - MUX2 that gives 0 when ``clear_request`` is high
+     - 1 MUX2
+   * - ``clear_pending``
+     - MUX2 that gives 0 on ``header_accepted``, OR2 with
+       ``clear_request``, scan flop
+     - 1 MUX2, 1 OR2, 1 flop
+   * - ``clear_armed``
+     - MUX2 that gives 0 on ``crossbar_first``, MUX2 that loads
+       ``clear_pending`` on ``header_accepted``, scan flop
+     - 2 MUX2, 1 flop
+   * - ``clear_launch``, ``history_clear``
+     - AND2 of ``clear_armed`` and ``crossbar_first``, two scan flops
+     - 1 AND2, 2 flops
+   * - partition pin
+     - OR2 of the standby clear and ``history_clear``
+     - 1 OR2
+
+The patch takes 4 AND2, 4 OR2, 5 MUX2 and 4 flops, from at least five
+groups, since a group has one AND2, one OR2 and one MUX2. The groups nearest
+the packet decoder serve it.
+
 Scan
 ----
 
@@ -547,6 +678,160 @@ East slot s of one partition and west slot s of the next share a y
 coordinate, so each crossing is a straight wire across the channel. The
 bus plan as built, read from the routed databases of run 5, is in
 ``bus_plan.rst``.
+
+Spare cells
+-----------
+
+The 108 MHz grade carries spare cells at both levels from release 1.4, so
+that a late fix can be made in the metal masks alone. The 86.4 MHz grade
+has none.
+
+Mix
+~~~
+
+A group is the smallest cells of each function below, on one row of
+41.28 um, or on three rows in a region narrower than that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - Function
+     - Cell
+     - Area (um2)
+     - Use
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - A new state bit.
+   * - mux
+     - ``sg13g2_mux2_1``
+     - 18.14
+     - A select, a load enable, or an AND with one input inverted.
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - A compare or a polarity fix.
+   * - delay
+     - ``sg13g2_dlygate4sd1_1``
+     - 14.52
+     - A hold fix on a new or changed path.
+   * - AND2, OR2
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 9.07 each
+     - A new term or a gated enable.
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 7.26
+     - A repeater or a fanout split.
+   * - inversion
+     - ``sg13g2_inv_1``
+     - 5.44
+     - A polarity fix.
+   * - ties
+     - two ``sg13g2_tielo``
+     - 7.26 each
+     - The group's thirteen inputs, at most seven on one tie.
+
+A group takes 156.04 um2. Every input is tied low, two ties share the
+thirteen inputs because the library allows a fanout of 8, and the gates and
+ties are set dont_touch so that repair leaves them alone.
+
+Spare flops are left free for the tree builder. Each has its clock pin on
+the level's ``clk_video`` port net, ungated, its reset pin on the level's
+synchronized reset and its data pin tied low, and scan stitching takes it
+into the level's chains like any other flop. A flop used by a change keeps
+its reset and its scan connection, so it stays in its chain and testable,
+and its output then drives both the new logic and the next flop's scan
+input.
+
+Placement
+~~~~~~~~~
+
+Spares are placed after global placement, in the logic regions. These are
+found from the layout itself: the core is cut at every macro and placement
+blockage edge, and the free boxes are joined. At the top they are the west
+strip (packet channel, configuration, sweep control, alignment buffer and
+crossbar), the east strip (combiner), the clock root's gap in the south
+strip (reset synchronizer and partition gates) and the three channels
+(partition ties). In the partition it is the logic band between the SRAM
+rows. Each region is cut into the fewest equal tiles for which every corner
+of the span of cell middles in a tile lies within 100 um of the tile's
+group, allowing for the group's snap to rows and sites. A tile gets a group
+at its middle when logic of its own region lies within 100 um of it. Groups
+are FIRM, so legalization moves the logic around them. Reach is the
+distance from a cell's middle to the middle of the nearest group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Region
+     - Groups
+     - Pitch (um)
+     - Reason
+   * - partition band
+     - 17
+     - 94.1
+     - One row along the band's middle. The band is 177.66 um high, so a
+       group reaches 86.9 um up and down and covers 2 x 49.3 um along it.
+       Two rows would need 18.
+   * - top west strip
+     - 60
+     - 150 x 128
+     - 5 columns of 12, from the strip's 745 x 1,527 um of rows.
+   * - top east strip
+     - 9
+     - 151
+     - One column.
+   * - top channels
+     - 7
+     - 181
+     - Only tiles with ties or diodes in reach.
+   * - top clock root
+     - 1
+     - one
+     - The root's 120 um gap.
+
+The top's south strip, under the partitions, carries a soft blockage, which
+keeps logic out of it. Its repeaters, antenna diodes and ties get no spares,
+so they lie beyond 100 um of a group. Full reach there would need a group
+about every 180 um along 6.5 mm, 36 groups or 0.86% of the top's cell area,
+on top of the 77 groups that put the top at 1.84%.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Groups
+     - Spare area (um2)
+     - Share of cells
+     - Utilization
+   * - partition
+     - 17
+     - 2,653
+     - 1.74%
+     - see below
+   * - top
+     - 77
+     - 12,015
+     - 1.84%
+     - not judged
+
+Release 1.3's partition was at 53.02%. The spares add 0.93 points, which
+leaves 0.05 points of the 54% limit for the rebuild's own change in repair
+cells.
+
+A group carries a change of a few gates and one state bit, such as a
+next-state mux and two terms. Every cell has a full group within 100 um,
+and in the west strip a cell has six groups within 250 um, so a change of
+up to about six flops and thirty gates can be mapped in one region. A
+larger change, or one that needs a stronger driver than a spare, needs the
+base layers.
 
 Power grid
 ----------
