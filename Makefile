@@ -67,7 +67,7 @@ SYNTH_MACRO_LIB := $(or $(SYNTH_MACRO_LIB_$(BLOCK)),$(MACRO_LIB_SLOW))
 # it from the patched copy of the locked RTL, model and testbench, and its
 # layout from the release 1.1 routed top.
 VARIANT ?=
-DESIGN := $(BLOCK)$(if $(VARIANT),_$(VARIANT))$(if $(GRADE),_$(GRADE))
+DESIGN := $(BLOCK)$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
 export SDC := constraints/$(BLOCK).sdc
 
@@ -82,8 +82,14 @@ SUM_MASK_COPY := build/sum_mask
 SUM_MASK_PATCHES := eco/sum_mask/rtl.patch eco/sum_mask/model.patch eco/sum_mask/tb.patch
 PATCHED_sum_mask := $(SUM_MASK_COPY)/patched
 
+# Release 1.4's history clear is patched on top of release 1.2's copy.
+HISTORY_CLEAR_COPY := build/history_clear
+HISTORY_CLEAR_PATCHES := eco/history_clear/rtl.patch eco/history_clear/model.patch eco/history_clear/tb.patch
+PATCHED_history_clear := $(HISTORY_CLEAR_COPY)/patched
+PATCHED_clear := $(PATCHED_history_clear)
+
 .PHONY: patched
-patched: $(PATCHED_sum_mask)
+patched: $(PATCHED_sum_mask) $(PATCHED_history_clear)
 
 $(SUM_MASK_COPY)/patched.inputs: FORCE
 	$(call inputs,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(SUM_MASK_PATCHES),)
@@ -95,6 +101,18 @@ $(PATCHED_sum_mask): $(SUM_MASK_COPY)/patched.inputs
 	  patch -p1 -F0 --no-backup-if-mismatch -d $(SUM_MASK_COPY) < $$patch || exit 1; \
 	done
 	touch $@
+
+$(HISTORY_CLEAR_COPY)/patched.inputs: $(PATCHED_sum_mask) FORCE
+	$(call inputs,$(wildcard $(addprefix $(SUM_MASK_COPY)/,rtl/*.sv model/*.sv tb/*.sv)) $(HISTORY_CLEAR_PATCHES),)
+
+$(PATCHED_history_clear): $(HISTORY_CLEAR_COPY)/patched.inputs
+	rm -rf $(addprefix $(HISTORY_CLEAR_COPY)/,rtl model tb)
+	cp -r $(addprefix $(SUM_MASK_COPY)/,rtl model tb) $(HISTORY_CLEAR_COPY)/
+	for patch in $(HISTORY_CLEAR_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(HISTORY_CLEAR_COPY) < $$patch || exit 1; \
+	done
+	touch $@
+
 FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(SYNTH_MACRO_LEF) $(SYNTH_MACRO_LIB) $(PLATFORM_DIR)/setRC.tcl
@@ -200,11 +218,12 @@ $(OUT)/5_3_fill.inputs: $(OUT)/5_2_route.odb FORCE
 else
 # The ECO starts from release 1.1's routed top, as its own flow builds it,
 # and stands in for fill.
-ECO_START := build/$(BLOCK)/6_final.odb
-ECO_SCRIPT := eco/$(VARIANT)/eco.tcl
+ECO_START := build/$(BLOCK)$(if $(GRADE),_$(GRADE))/6_final.odb
+ECO_DIR_clear := history_clear
+ECO_SCRIPT := eco/$(or $(ECO_DIR_$(VARIANT)),$(VARIANT))/eco.tcl
 
 $(ECO_START): FORCE
-	$(MAKE) BLOCK=$(BLOCK) VARIANT= $@
+	$(MAKE) BLOCK=$(BLOCK) VARIANT= GRADE=$(GRADE) $@
 
 $(OUT)/5_3_fill.inputs: $(ECO_START) FORCE
 	$(call inputs,$< $(ECO_SCRIPT) $(LATE_FILES),$(LAYOUT_VERSION))
@@ -349,6 +368,32 @@ CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
 CHECK_STAGE ?= $(if $(findstring 3_place,$(CHECK_DEF)),placed,routed)
 check-floorplan: $(OUT)/3_place.odb
 	DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
+
+# spare cells of the 108 MHz grade: mix, ties, area and reach
+SPARE_LAYOUT ?= $(OUT)/3_place.odb
+SPARE_LOG ?= $(basename $(SPARE_LAYOUT)).spares.log
+.PHONY: check-spares check-spares-bad
+check-spares: export SPARE_PENDING := signoff/pending
+check-spares: export SPARE_LAYOUT := $(SPARE_LAYOUT)
+check-spares:
+	@$(call need,$(SPARE_LAYOUT))
+	@status=0; $(call layout_check,scripts/check_spares.tcl,$(SPARE_LOG)) || status=1; \
+	  grep -E '^(pass|FAIL|OPEN|info|note|spare check)' $(SPARE_LOG) || tail -n 20 $(SPARE_LOG); exit $$status
+
+# The damaged copy moves one group of the placed partition 300 um west, which
+# leaves the band's cells beside it out of reach.
+check-spares-bad: export IRF_GRADE := 108
+check-spares-bad: export SPARE_PENDING :=
+check-spares-bad: build/irf_carrier_108/3_place.def
+	@mkdir -p $(CASES_DIR)
+	python3 -c 'import re, sys; print(re.sub(r"(- spare_5_\w+ \S+ \+ (?:FIRM|FIXED) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) - 300000), open(sys.argv[1]).read()), end="")' \
+	  $< > $(CASES_DIR)/spares_moved.def
+	@if SPARE_LAYOUT=$(CASES_DIR)/spares_moved.def BLOCK=irf_carrier MACRO_LEF=$(MACRO_LEF_irf_carrier) \
+	    $(call layout_check,scripts/check_spares.tcl,$(CASES_DIR)/spares_moved.log); then \
+	  echo "check-spares-bad: the moved group passed"; exit 1; \
+	fi
+	@grep -q '^FAIL reach' $(CASES_DIR)/spares_moved.log || { echo "check-spares-bad: failed, but not on reach"; exit 1; }
+	@echo "check-spares-bad: $$(grep -m 1 '^FAIL reach' $(CASES_DIR)/spares_moved.log)"
 
 equiv: $(OUT)/3_place.odb
 	$(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
@@ -624,11 +669,46 @@ gate-runs: $(PATCHED_sum_mask)
 DIRECTED_RUNS := +test=exclude_standby '+test=exclude_standby +period_ns=9.259' \
   '+test=exclude_standby +offset=1'
 
+# release 1.2's runs, then release 1.4's
 .PHONY: directed-runs
 directed-runs: $(PATCHED_sum_mask)
 	@sh scripts/gate_runs.sh $(HIER_OUT)/directed_runs designs/irf_top_sum_mask.json \
 	  "$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/irf_top_sum_mask.json)" \
 	  "" $(DIRECTED_RUNS)
+	@$(MAKE) -s clear-runs
+
+# Release 1.4's history clear, in RTL at both grades' periods, on the ECO's
+# routed top, and on the routed base, which has no clear and must fail.
+CLEAR_RUNS := +test=clear +test=clear_header +test=clear_reset +test=clear_traffic +test=clear_standby
+CLEAR_FAST_RUNS := '+test=clear +period_ns=9.259' '+test=clear_header +period_ns=9.259' \
+  '+test=clear_reset +period_ns=9.259' '+test=clear_traffic +period_ns=9.259' \
+  '+test=clear_standby +period_ns=9.259'
+CLEAR_DIRECTED_RUNS := $(CLEAR_RUNS) $(CLEAR_FAST_RUNS) '+test=clear_standby +offset=1'
+CLEAR_TOP ?= build/irf_top_108_clear/6_final.v
+CLEAR_BASE ?= build/irf_top_108/6_final.v
+CLEAR_PARTITION ?= build/irf_carrier_108/6_final.v
+
+.PHONY: clear-runs clear-gate-runs clear-gate-runs-bad
+clear-runs: $(PATCHED_history_clear)
+	@sh scripts/gate_runs.sh $(HIER_OUT)/clear_runs designs/irf_top_108_clear.json \
+	  "$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/irf_top_108_clear.json)" \
+	  "" $(CLEAR_DIRECTED_RUNS)
+
+clear-gate-runs: $(PATCHED_history_clear)
+	@sh scripts/gate_runs.sh $(HIER_OUT)/clear_gate_runs designs/irf_top_108_clear.json $(CLEAR_TOP) \
+	  $(CLEAR_PARTITION) $(CLEAR_FAST_RUNS)
+
+# every clear run must fail on the base
+clear-gate-runs-bad: $(PATCHED_history_clear)
+	@mkdir -p $(CASES_DIR)
+	@status=0; for run in $(CLEAR_RUNS); do \
+	  if sh scripts/gate_runs.sh $(CASES_DIR)/clear_base designs/irf_top_108_clear.json $(CLEAR_BASE) \
+	      $(CLEAR_PARTITION) "$$run +period_ns=9.259" > $(CASES_DIR)/clear_base.log 2>&1; then \
+	    echo "clear-gate-runs-bad: the base passed $$run"; status=1; \
+	  else \
+	    echo "clear-gate-runs-bad: the base fails $$run: $$(grep -m 1 '^MISMATCH\|^BENCH FAIL' $(CASES_DIR)/clear_base.log | cut -c1-100)"; \
+	  fi; \
+	done; exit $$status
 
 gate-runs-bad: $(PATCHED_sum_mask)
 	@mkdir -p $(CASES_DIR)

@@ -54,3 +54,22 @@ set scan_enable_pin SCE
 if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
   set scan_end_exclude {*u_bank*.read_data*}
 }
+
+# spare cells
+# The 108 MHz grade carries spare groups for metal-only fixes (spares.tcl).
+# Two ties share each group's thirteen inputs, since a tie may drive eight.
+if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
+  set spare_masters {
+    flop sg13g2_sdfrbpq_1 tie0 sg13g2_tielo tie1 sg13g2_tielo
+    mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd1_1
+    and2 sg13g2_and2_1 or2 sg13g2_or2_1 buf sg13g2_buf_1 inv sg13g2_inv_1
+  }
+  set spare_rows {{flop tie0 tie1 mux2 xor2 delay and2 or2 buf inv}}
+  set spare_flop_data D
+  set spare_flop_clock CLK
+  set spare_flop_reset RESET_B
+  set spare_clock_port clk_video
+  set spare_reach 100.0
+  # the band runs under the gap between the SRAMs
+  set spare_join across
+}

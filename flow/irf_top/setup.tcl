@@ -74,3 +74,24 @@ set scan_stripe_pattern {^array_([0-9]+)$}
 set region_reach 10.0
 set region_join_cells {clkbuf_* input* output* block_diode_* port_diode_*}
 set region_gate_cells {sg13g2_*lgcp_*}
+
+# spare cells
+# The 108 MHz grade carries spare groups for metal-only fixes (spares.tcl).
+# Two ties share each group's thirteen inputs, since a tie may drive eight.
+if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
+  set spare_masters {
+    flop sg13g2_sdfrbpq_1 tie0 sg13g2_tielo tie1 sg13g2_tielo
+    mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd1_1
+    and2 sg13g2_and2_1 or2 sg13g2_or2_1 buf sg13g2_buf_1 inv sg13g2_inv_1
+  }
+  set spare_rows {{flop tie0 tie1 mux2 xor2 delay and2 or2 buf inv}}
+  set spare_rows_narrow {{flop} {tie0 tie1 mux2 xor2 delay} {and2 or2 buf inv}}
+  set spare_flop_data D
+  set spare_flop_clock CLK
+  set spare_flop_reset RESET_B
+  set spare_clock_port clk_video
+  set spare_reach 100.0
+  # The root's gap in the south strip is one group wide.
+  set spare_sparse_below 100.0
+  set spare_sparse_pitch 400.0
+}

@@ -1,6 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 global_placement -timing_driven -density $place_density
+if {[info exists spare_rows]} {
+  source [flow_script spares.tcl]
+}
 source [flow_script scan_stitch.tcl]
 
 estimate_parasitics -placement
