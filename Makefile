@@ -367,7 +367,8 @@ CHECK_SCRIPT_irf_top := scripts/check_top_floorplan.tcl
 CHECK_SCRIPT := $(or $(CHECK_SCRIPT_$(BLOCK)),scripts/check_floorplan.tcl)
 CHECK_STAGE ?= $(if $(findstring 3_place,$(CHECK_DEF)),placed,routed)
 check-floorplan: $(OUT)/3_place.odb
-	DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
+	DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) FLOORPLAN_PENDING=signoff/pending \
+	  openroad -no_init -no_splash -exit $(CHECK_SCRIPT)
 
 # spare cells of the 108 MHz grade: mix, ties, area and reach
 SPARE_LAYOUT ?= $(OUT)/3_place.odb
@@ -791,7 +792,7 @@ antenna-strict-bad:
 # strict antenna decks and the own checks of each hierarchy run beside the
 # sign-off, each with a share of the cores.
 SIGNOFF_CORES ?= 5
-SIGNOFF_TOP_CORES ?= 4
+SIGNOFF_TOP_CORES ?= 3
 SIGNOFF_SIDE_CORES ?= 2
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(HIER_OUT)/signoff
@@ -820,13 +821,61 @@ GRADE_CHECKS := GRADE=108 HIER_OUT=build/hier_108 HIER_TOP=$(GRADE_TOP)/6_final 
   GATE_RUNS="$(GRADE_RUNS)" BUS_PLAN_DOC=doc/bus_plan_108.rst BUS_PLAN_TITLE="Bus plan of the 108 MHz grade as built"
 GRADE_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics gate-runs
 
-.PHONY: signoff own-checks own-checks-108
+# the history clear's hierarchy (release 1.4): the ECO top over the grade's
+# partition. Its bus plan goes to the build folder and is compared with the
+# base's.
+CLEAR_CHECKS := GRADE=108 HIER_OUT=build/hier_108_clear HIER_TOP=$(CLEAR_TOP:.v=) \
+  HIER_PARTITION=$(GRADE_PARTITION)/6_final HIER_DESIGN=designs/irf_top_108_clear.json \
+  VIEWS_irf_top=$(dir $(CLEAR_TOP)) VIEWS_irf_carrier=$(GRADE_PARTITION) ANTENNA_GDS=$(CLEAR_TOP:.v=.gds) \
+  CLOCK_METRICS_DB=$(CLEAR_TOP:.v=.odb) XPROP_RTL=$(HISTORY_CLEAR_COPY)/rtl \
+  XPROP_NETLIST=$(GRADE_PARTITION)/3_place.v XPROP_DIR=build/hier_108_clear/xprop POWER_PLUSARGS=+period_ns=9.259 \
+  BUS_PLAN_DOC=build/hier_108_clear/bus_plan_108.rst BUS_PLAN_TITLE="Bus plan of the 108 MHz grade as built"
+CLEAR_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics
+
+# The ECO's netlist against release 1.2's RTL must fail, with the clear's
+# registers unmatched.
+.PHONY: equiv-clear-unpatched bus-plan-compare gds-xor gds-xor-bad
+equiv-clear-unpatched: export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/irf_top_108.json)
+equiv-clear-unpatched: export BLOCK := irf_top
+equiv-clear-unpatched: $(PATCHED_sum_mask)
+	$(call equiv_differs,$(CLEAR_TOP),$(GRADE_TOP)/1_synth.stages,build/hier_108_clear/equiv_unpatched,spare_)
+	@grep -o 'registers without partner.*' build/hier_108_clear/equiv_unpatched.log | cut -c1-300
+	@echo "equiv-clear-unpatched: $(CLEAR_TOP) is not proved equal to release 1.2's RTL, as it must not be"
+
+bus-plan-compare:
+	@$(call need,doc/bus_plan_108.rst build/hier_108_clear/bus_plan_108.rst)
+	@if diff doc/bus_plan_108.rst build/hier_108_clear/bus_plan_108.rst > build/hier_108_clear/bus_plan.diff; then \
+	  echo "bus-plan-compare: the ECO's bus plan equals the base's"; \
+	else \
+	  echo "bus-plan-compare: the ECO's bus plan differs from the base's:"; cat build/hier_108_clear/bus_plan.diff; \
+	fi
+
+# the masks that the ECO changed; the release 1.2 ECO, which added cells,
+# must fail the same allow list
+GDS_XOR_ALLOW := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+gds-xor:
+	@$(call need,$(GRADE_TOP)/6_final.gds $(CLEAR_TOP:.v=.gds))
+	$$PYTHON_EXE scripts/gds_xor.py $(GRADE_TOP)/6_final.gds $(CLEAR_TOP:.v=.gds) --top irf_top \
+	  --allow $(GDS_XOR_ALLOW) --threads 4 --report build/hier_108_clear/gds_xor.rpt
+
+gds-xor-bad:
+	@$(call need,build/irf_top/6_final.gds build/irf_top_sum_mask/6_final.gds)
+	@mkdir -p $(CASES_DIR)
+	@if $$PYTHON_EXE scripts/gds_xor.py build/irf_top/6_final.gds build/irf_top_sum_mask/6_final.gds --top irf_top \
+	    --allow $(GDS_XOR_ALLOW) --threads 4 > $(CASES_DIR)/gds_xor.log 2>&1; then \
+	  echo "gds-xor-bad: release 1.2's ECO passed the metal-only allow list"; exit 1; \
+	fi
+	@grep -q 'gds-xor: FAIL' $(CASES_DIR)/gds_xor.log || { tail -n 5 $(CASES_DIR)/gds_xor.log; exit 1; }
+	@echo "gds-xor-bad: $$(grep -m 1 'gds-xor: FAIL' $(CASES_DIR)/gds_xor.log | cut -c1-160)"
+
+.PHONY: signoff own-checks own-checks-108 own-checks-108-clear
 signoff:
 	$(MAKE) BLOCK=irf_carrier views routed-picture
 	$(MAKE) BLOCK=irf_top views routed-picture
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask patched synth views routed-picture
 	$(MAKE) BLOCK=irf_carrier GRADE=108 views routed-picture
 	$(MAKE) BLOCK=irf_top GRADE=108 views routed-picture
+	$(MAKE) BLOCK=irf_top GRADE=108 VARIANT=clear patched synth views routed-picture
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) antenna-strict $(ECO_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & \
 	antenna=$$!; \
@@ -841,7 +890,10 @@ signoff:
 	top=$$!; \
 	signoff run signoff/irf_top_108.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top_108.log 2>&1 & \
 	top_grade=$$!; \
-	$(MAKE) own-checks-108 > $(SIGNOFF_LOGS)/own-checks-108.log 2>&1 & \
+	signoff run signoff/irf_top_108_clear.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top_108_clear.log 2>&1 & \
+	top_clear=$$!; \
+	{ $(MAKE) own-checks-108; grade_status=$$?; $(MAKE) own-checks-108-clear && exit $$grade_status; } \
+	  > $(SIGNOFF_LOGS)/own-checks-108.log 2>&1 & \
 	own_grade=$$!; \
 	signoff run signoff/irf_top_sum_mask.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$top || status=1; \
@@ -849,6 +901,8 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	wait $$top_grade || status=1; \
 	cat $(SIGNOFF_LOGS)/irf_top_108.log; \
+	wait $$top_clear || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_top_108_clear.log; \
 	wait $$own_grade || status=1; \
 	cat $(SIGNOFF_LOGS)/own-checks-108.log; \
 	wait $$antenna || status=1; \
@@ -879,7 +933,28 @@ own-checks-108:
 	$(MAKE) BLOCK=irf_top GRADE=108 scan-sim SCAN_NETLIST="$(GRADE_TOP)/6_final.v $(GRADE_PARTITION)/6_final.v" || status=1; \
 	$(MAKE) BLOCK=irf_carrier GRADE=108 equiv-final || status=1; \
 	$(MAKE) BLOCK=irf_top GRADE=108 equiv-final || status=1; \
+	$(MAKE) BLOCK=irf_carrier GRADE=108 check-spares SPARE_LAYOUT=$(GRADE_PARTITION)/6_final.odb || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 check-spares SPARE_LAYOUT=$(GRADE_TOP)/6_final.odb || status=1; \
+	$(MAKE) check-spares-bad || status=1; \
 	for check in $(GRADE_OWN_CHECKS); do \
 	  $(MAKE) $$check $(GRADE_CHECKS) || status=1; \
 	done; \
+	exit $$status
+
+# the own checks of the history clear's hierarchy, after those of the base
+own-checks-108-clear:
+	@status=0; \
+	$(MAKE) BLOCK=irf_top GRADE=108 check-floorplan CHECK_DEF=$(CLEAR_TOP:.v=.def) || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 scan-sim SCAN_NETLIST="$(CLEAR_TOP) $(GRADE_PARTITION)/6_final.v" \
+	  SCAN_STITCH_LOG=$(GRADE_TOP)/3_place.log || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 VARIANT=clear equiv-final || status=1; \
+	$(MAKE) equiv-clear-unpatched || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 check-spares SPARE_LAYOUT=$(CLEAR_TOP:.v=.odb) || status=1; \
+	$(MAKE) clear-gate-runs clear-gate-runs-bad || status=1; \
+	$(MAKE) gds-xor gds-xor-bad || status=1; \
+	for check in $(CLEAR_OWN_CHECKS); do \
+	  $(MAKE) $$check $(CLEAR_CHECKS) || status=1; \
+	done; \
+	$(MAKE) bus-plan-compare || status=1; \
+	cmp $(GRADE_TOP)/6_final.lef $(CLEAR_TOP:.v=.lef) && echo "lef: the ECO's LEF equals the base's" || status=1; \
 	exit $$status

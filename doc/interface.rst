@@ -88,8 +88,9 @@ Top ports
    * - ``out_error``
      - out
      - 1
-     - One-cycle pulse for each rejected packet (malformed header, unknown
-       packet type, rank out of range).
+     - One-cycle pulse for each rejected packet (malformed header, header
+       word outside a header, rank out of range, and type 7 before release
+       1.4 or in the 86.4 MHz grade).
 
 Packet channel
 --------------
@@ -367,7 +368,9 @@ Slot s of a bus uses bit s of ``*_valid`` and ``*_first`` and bits
    * - ``cfg_in_clear``, ``cfg_in_enable``, ``cfg_in_rank[3:0]``, ``cfg_in_threshold[11:0]``
      - in
      - 18
-     - Configuration chain. ``clear`` is a one-cycle standby clear.
+     - Configuration chain. ``clear`` is a one-cycle clear of the
+       freshness limit, from the standby timer or, from release 1.4, from
+       ``CFG_CLEAR``.
    * - ``cfg_out_*``
      - out
      - 18

@@ -142,9 +142,11 @@ The limit is cleared at reset and by the standby clear. The top counts
 cycles since the last accepted trigger. After 2^20 cycles (12.1 ms, longer
 than any sweep interval) it sends a one-cycle clear down the configuration
 chain, with the partition clocks enabled for it. The timer sits in the top
-because a partition's clock stops between sweeps. Neither initialization
-contents, a range change nor a long standby can then make old history look
-fresh. The tag still catches a bin skipped inside a sweep, and aliases only
+because a partition's clock stops between sweeps. From release 1.4 the
+108 MHz grade also clears the limit for the sweep after a ``CFG_CLEAR``
+(see History clear), which the radar sends when the range scale changes.
+Neither initialization contents nor a long standby can then make old
+history look fresh. The tag still catches a bin skipped inside a sweep, and aliases only
 if the same bin is skipped for 256 sweeps in a row.
 
 Ranking
@@ -486,11 +488,12 @@ no sweep runs then.
 Timing
 ~~~~~~
 
-The new logic adds one gate where the rejection is decided, ahead of the
+The new logic puts a MUX where the rejection is decided, ahead of the
 repeaters that carry it to the ``out_error`` register in the east strip,
-and one gate at the west end of the standby clear's path, between its last
-repeater and the partition pin. Every other new path runs from a register
-through at most four gates to a new register. The packet decoder, the
+and its select carries the three levels of ``clear_request``. An OR goes at
+the west end of the standby clear's path, between its last repeater and the
+partition pin, behind the ``history_clear`` register. Every other new path
+runs from a register through at most four gates to a new register. The packet decoder, the
 header registers and a copy of ``crossbar_first`` lie at the east edge of
 the west strip, so the whole change stays within a few hundred micrometres
 there. At 9.259 ns such paths need no more than about 2 ns at the slow
@@ -760,7 +763,10 @@ of the span of cell middles in a tile lies within 100 um of the tile's
 group, allowing for the group's snap to rows and sites. A tile gets a group
 at its middle when logic of its own region lies within 100 um of it. Groups
 are FIRM, so legalization moves the logic around them. Reach is the
-distance from a cell's middle to the middle of the nearest group.
+distance from a cell's middle to the middle of the nearest group. It is a
+placement figure: a change also wires from its sources to the spares and on
+to its loads, and the group's own cells lie up to 21 um either side of its
+middle.
 
 .. list-table::
    :header-rows: 1
@@ -782,7 +788,7 @@ distance from a cell's middle to the middle of the nearest group.
      - 5 columns of 12, from the strip's 745 x 1,527 um of rows.
    * - top east strip
      - 9
-     - 151
+     - 153
      - One column.
    * - top channels
      - 7
@@ -794,10 +800,16 @@ distance from a cell's middle to the middle of the nearest group.
      - The root's 120 um gap.
 
 The top's south strip, under the partitions, carries a soft blockage, which
-keeps logic out of it. Its repeaters, antenna diodes and ties get no spares,
-so they lie beyond 100 um of a group. Full reach there would need a group
-about every 180 um along 6.5 mm, 36 groups or 0.86% of the top's cell area,
-on top of the 77 groups that put the top at 1.84%.
+keeps placed logic out of it and so gets no groups. Repair and the clock
+tree still put cells there: in release 1.4's top, 200 repeaters, 40
+antenna diodes, 29 clock buffers, 16 port buffers, 9 hold buffers, 3 gates
+and one bit of the standby counter, up to 1,080 um from a group. Full reach
+there would need a group about every 180 um along 6.5 mm, 36 groups or
+0.86% of the top's cell area, on top of the 77 groups that put the top at
+1.84%, so reach and the 2% limit cannot both hold at the top. Groups go
+only to tiles with logic at global placement, so a repair buffer that lands
+later in an empty tile of a channel can also fall out of reach. The spare
+flops of the channels add clock and reset sinks there.
 
 Size
 ~~~~
@@ -815,23 +827,24 @@ Size
      - 17
      - 2,653
      - 1.74%
-     - see below
+     - 54.45%
    * - top
      - 77
      - 12,015
      - 1.84%
      - not judged
 
-Release 1.3's partition was at 53.02%. The spares add 0.93 points, which
-leaves 0.05 points of the 54% limit for the rebuild's own change in repair
-cells.
+Shares are of the routed level's other standard cells. Release 1.3's
+partition was at 53.02%. The spares add 0.93 points, which leaves 0.05
+points of the 54% limit for the rebuild's own change in repair cells, and
+the rebuild takes 0.50.
 
 A group carries a change of a few gates and one state bit, such as a
-next-state mux and two terms. Every cell has a full group within 100 um,
-and in the west strip a cell has six groups within 250 um, so a change of
-up to about six flops and thirty gates can be mapped in one region. A
-larger change, or one that needs a stronger driver than a spare, needs the
-base layers.
+next-state mux and two terms. Every cell of the logic regions has a full
+group within 100 um, and in the west strip every cell has at least four
+groups within 250 um, most of them ten, so a change of up to about four
+flops and twenty gates can be mapped in one place. A larger change, or one
+that needs a stronger driver than a spare, needs the base layers.
 
 Power grid
 ----------

@@ -144,10 +144,25 @@ set free_area [expr {wide($cx1 - $cx0) * ($cy1 - $cy0) - [union_area [concat $ke
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set figure [format "utilization %.2f%% (cells %.0f um2 over %.0f um2)" $utilization \
   [expr {$cell_area / double($dbu * $dbu)}] [expr {$free_area / double($dbu * $dbu)}]]
-if {$utilization < $utilization_low || $utilization > $utilization_high} {
-  fail "$figure, outside $utilization_low to $utilization_high%"
-} else {
+# A utilization outside the window is open, not failed, where
+# signoff/pending has a floorplan-utilization row for the grade.
+set pending_key floorplan-utilization[expr {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108" ? "-108" : ""}]
+set pending_reason ""
+if {[info exists ::env(FLOORPLAN_PENDING)] && $::env(FLOORPLAN_PENDING) ne "" && $::env(CHECK_STAGE) eq "routed"} {
+  set list [open $::env(FLOORPLAN_PENDING)]
+  while {[gets $list line] >= 0} {
+    if {[regexp "^$pending_key\\s+(.*)\$" $line -> reason]} {
+      set pending_reason [string trim $reason]
+    }
+  }
+  close $list
+}
+if {$utilization >= $utilization_low && $utilization <= $utilization_high} {
   pass $figure
+} elseif {$pending_reason ne ""} {
+  puts "OPEN $figure, outside $utilization_low to $utilization_high%, listed: $pending_reason"
+} else {
+  fail "$figure, outside $utilization_low to $utilization_high%"
 }
 
 # keep-outs

@@ -267,7 +267,8 @@ puts "eco: rejection on [$rejected getName], first repeater [$first_repeater get
 # east strip. The history clear joins it at the pin.
 set partition_pin [[inst_named u_carrier0] findITerm cfg_in_clear]
 set standby_clear [$partition_pin getNet]
-set pin_point [center [[driver_of $standby_clear] getInst]]
+set pin_box [$partition_pin getBBox]
+set pin_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 puts "eco: standby clear into u_carrier0 on [$standby_clear getName]"
 
 # clear request
