@@ -339,3 +339,147 @@ it.
      - the release bench at 9.259 ns in ``irf_top_108``'s sign-off
        (``standby``)
 
+
+Spare cells and history clear (release 1.4)
+-------------------------------------------
+
+The plan for release 1.4, the specification's sections Spare cells and
+History clear with the interface's rows for ``CFG_CLEAR``, was reviewed from
+the requirements and those sections before the ECO script was written, by
+working cycles through the RTL and its patch, paths through the libraries,
+and the first spare build of both levels (run 18). Row M1 was found at the
+same time by the testbench's new runs. Rows M1 to M15 give what was found
+and how release 1.4 answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The clear reached each history one cycle before bin 0's first
+       access. On back-to-back sweeps, and on a sweep cut after an even
+       count, the previous sweep's last bin is judged in that next cycle
+       against the limit the clear had just removed, so it came out stale
+       (a 4,000 spike passed unfiltered on bin 511).
+     - serious
+     - The clear leaves two cycles after bin 0 leaves the crossbar and
+       meets bin 0's first access in the same cycle, where the history
+       gives it priority. The specification states the one corner this
+       leaves: bin 0 as the only valid bin of the cleared sweep drops out
+       of its limit.
+     - ``clear``, ``clear_header``, ``clear_traffic`` and ``config`` in
+       RTL (``make directed-runs``), on the ECO's netlist (``make
+       clear-gate-runs``) and in ``irf_top_108_clear``'s sign-off bench
+   * - M2
+     - The packet decoder and the header registers sit in the west strip,
+       but the standby timer's ``clear``, the ``out_error`` register and
+       ``crossbar_first`` sit in the east strip, 6.6 mm away behind
+       inverter chains. A mapping that crossed the die on spare buffers
+       would miss both the slew limit and the period.
+     - serious
+     - Every new register stays in the west strip. The ``out_error`` term
+       goes in ahead of the rejection's first repeater, ``crossbar_first``
+       and ``header_accepted`` are taken from copies in the west, and the
+       clear joins the standby clear at the first partition's pin, behind
+       a fourth register, so the RTL patch has the same form.
+     - the ECO's timing report and ``irf_top_108_clear``'s sign-off
+       (``slack``, ``electrical``)
+   * - M3
+     - The rebuilt partition routes at 54.45%, over the 54% window: the
+       spares take 0.93 points and the rebuild's repair 0.50 more, against
+       0.05 points of headroom.
+     - serious
+     - Listed in signoff/pending as ``floorplan-utilization-108`` with the
+       attempts made. The placed check's growth allowance (6.6%) is below
+       the grade's (9.6%) and does not catch it.
+     - ``make check-floorplan`` on the routed partition (open)
+   * - M4
+     - The top's south strip holds repeaters, diodes, clock and port
+       buffers, three gates and one flop, up to 1,080 um from a group, so
+       "every cell within 100 um" does not hold at the top, and full reach
+       there would take the top to about 2.7%.
+     - serious
+     - The specification states the conflict with the 2% limit and what the
+       strip holds. Listed in signoff/pending as ``spare-reach``.
+     - ``make check-spares`` on the routed top (open)
+   * - M5
+     - Tiles without logic at global placement get no group, and a repair
+       buffer later placed in an empty tile of channel 3 stands 408 um from
+       a group.
+     - serious
+     - Stated in the specification and in the ``spare-reach`` row. A group
+       in every channel tile would add 17 groups, which the 2% limit does
+       not allow either.
+     - ``make check-spares`` on the routed top (open)
+   * - M6
+     - Reach from a cell's middle to a group's middle understates the wire
+       an ECO draws, and a group moved off its site would pass unseen.
+     - minor
+     - The specification calls reach a placement figure. A moved group is
+       logged by the spare script, and the reach is judged on the routed
+       layout.
+     - ``make check-spares``; the ECO's log gives each spare's distance
+   * - M7
+     - ``make patched`` never built the history-clear copy, since its rule
+       named the copy before it was defined.
+     - minor
+     - The definitions now come first.
+     - CI's patches-apply step
+   * - M8
+     - The spare check's bad input matched only FIRM components, which the
+       DEF writes as FIXED, so the damaged copy was the original.
+     - minor
+     - The damage now matches both, and the check fails on reach.
+     - ``make check-spares-bad`` (CI)
+   * - M9
+     - The spare check was not in CI.
+     - minor
+     - CI checks the grade's placed partition's spares and the bad input.
+       The specification's shares are of the routed levels.
+     - CI
+   * - M10
+     - The spare netlists had not been proved, and the check that must not
+       prove against release 1.2 searched for the RTL's register names,
+       while the ECO's registers carry spare names.
+     - minor
+     - Both levels' final netlists are proved, and the unpatched check
+       looks for unpartnered ``spare_`` registers.
+     - ``make equiv-final`` at both levels, ``make equiv-clear-unpatched``
+   * - M11
+     - A DEF carries no dont_touch, so a run from the DEF could resize
+       spares.
+     - minor
+     - The ECO reads the routed database, runs no repair, and keeps its
+       used gates dont_touch. ``cells_resized`` is a goal of 0.
+     - ``irf_top_108_clear``'s sign-off (``frozen``, goals)
+   * - M12
+     - The sparse rule (one group per 400 um) contradicts the reach rule.
+     - minor
+     - It serves only the clock root's 120 um gap, which one group covers
+       within 65 um.
+     - ``make check-spares`` on the routed top
+   * - M13
+     - Figures of the plan were loose: six groups within 250 um (four is
+       the minimum), the east strip's pitch (153 um), one gate ahead of
+       ``out_error`` (the MUX's select carries three levels).
+     - wording
+     - Corrected in the specification.
+     - the documents of release 1.4
+   * - M14
+     - The ``out_error`` row, the partition's ``clear`` row and the
+       Freshness section still described type 7 and the clear as before.
+     - wording
+     - Updated.
+     - the documents of release 1.4
+   * - M15
+     - Spare flops add clock and reset sinks across the die, up to the
+       channels.
+     - minor
+     - Stated in the specification. The top's clock buffers, levels and
+       skew are reported for the grade.
+     - ``make clock-metrics`` on the grade's top

@@ -370,3 +370,103 @@ lead. The balance views are written by the same command as the real views
 with the chain's delay set to zero, and nothing checks them against the
 real views beyond the top's tree report and flat timing across the
 boundary.
+
+History clear and spare cells (release 1.4)
+-------------------------------------------
+
+Release 1.4's testbench is release 1.2's with ``eco/history_clear/tb.patch``
+and its model has ``eco/history_clear/model.patch``, both written from the
+change's text apart from the RTL patch. The model sets a pending clear for
+a type 7 word outside a header, hands it to the next accepted header and
+gives that sweep a cleared limit, as the standby clear does. A reset drops a
+pending request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Stimulus
+     - Scenario checks
+   * - ``clear``
+     - From a fresh reset each: a word between sweeps, a word 200 beats
+       into a sweep, repeated words (two back to back, one mid-sweep, one
+       on the beat before the header), and a word followed by three
+       rejected headers (short spacing, odd length, cut by a missing
+       beat). A second model sees the same beats without the words.
+     - A request is pending after each word and each rejected header, and
+       exactly one clear is taken per case. The sweep before is all fresh
+       and equal to the run without the word, the cleared sweep has no
+       fresh bin and differs from it in at least 256 bins a carrier, and
+       the sweep after is fresh again.
+   * - ``clear_header``
+     - The word in place of each header word after ``HDR_LENGTH``, in a
+       sweep, in a gap and on the beat before an accepted header, then a
+       pending request followed by a header that a second word aborts.
+     - No request after each abort, the following sweeps fresh and equal
+       to the run without the words, and the earlier request kept through
+       the aborted header.
+   * - ``clear_reset``
+     - Words on every beat of a power-on reset and of a reset during a
+       sweep with a request pending, on every beat of initialization up to
+       the last one before ``out_ready``, and one on the first ready beat.
+     - No request at the reset beat or before ready, ready unchanged, and
+       the word on the first ready beat taken.
+   * - ``clear_standby``
+     - As ``exclude_standby``, with a ``CFG_CLEAR`` on the beat of the
+       standby clear and the header on the next six beats (``+offset=K``
+       moves the word).
+     - The word lands in the clear's cycle, the request is taken by the
+       header, and every output equals the run without the word.
+   * - ``clear_traffic``
+     - 128 back-to-back sweeps of 512 to 1,024 bins over all 24 slot orders
+       and every offset, words at T0, T0 + 1 to 3, mid-sweep and 7 or 8
+       beats before the next trigger, then sweeps 16 beats apart and cut
+       early after odd and even counts.
+     - Each sweep's fresh count equals the plan, and 79 clears are taken.
+
+Three release runs change what they expect, because type 7 outside a
+header is no longer rejected: ``config`` sends a stray type 7 at T0 + 22,
+now a clear (4 rejections in place of 5, and sweep 11 all stale); ``resets``
+sends two type 7 words before its resets, no longer rejections; the random
+runs follow the model (seed 1: 97 rejections and 6 clears, in place of 103
+rejections; seed 2: 154 and 4, in place of 158). ``resets`` therefore no
+longer has a rejection decided just before a reset. A type 7 word inside a
+header is rejected as before.
+
+The five runs pass in RTL at 11.574 and 9.259 ns, and ``clear_standby``
+also with ``+offset=1`` (``make directed-runs``, in CI). They fail on
+release 1.2's RTL, the first line being an ``out_error`` mismatch. In
+``irf_top_108_clear``'s sign-off the extra bench takes ``exclude``,
+``exclude_timing``, ``clear``, ``clear_header``, ``clear_reset`` and
+``clear_traffic``. ``clear_standby`` waits out 2^20 cycles and runs only in
+``make directed-runs`` and ``make clear-gate-runs``, which runs all five at
+9.259 ns on the ECO's routed netlist over the grade's partition netlist.
+``make clear-gate-runs-bad`` runs them on the base's routed netlist, where
+each must fail.
+
+Release 1.4's own checks (``make own-checks-108``, then ``make
+own-checks-108-clear``) add:
+
+* the spare check (``scripts/check_spares.tcl``) on both routed levels and
+  on the ECO's top: the mix of every group, dont_touch on gates and ties,
+  tie fanout, the flops' clock and reset, spare area (0.5 to 2%) and reach
+  (100 um), with the figures by region. ``make check-spares-bad`` moves one
+  of the placed partition's groups 300 um and must fail on reach. CI runs
+  the check on the grade's placed partition and the bad input.
+* equivalence of the ECO's netlist with the RTL carrying both patches, and
+  ``make equiv-clear-unpatched``, in which the same netlist must not be
+  proved equal to release 1.2's RTL, with spare registers left without a
+  partner.
+* the layer-by-layer XOR of the base's and the ECO's GDS
+  (``scripts/gds_xor.py``), which lists the layers that differ and fails on
+  any outside Metal1 to Metal5 and Via1 to Via4. ``make gds-xor-bad``
+  compares release 1.1's top with release 1.2's ECO, which added cells, and
+  must fail.
+* the ECO's bus plan against the base's (``make bus-plan-compare``), and
+  the ECO's LEF against the base's.
+
+Not covered: a sweep whose only valid bin is bin 0 right after a clear, in
+which bin 0 drops out of the next sweep's limit (History clear in the
+specification), is in no run, and the model does not follow the RTL there.
+The spare check judges placement reach only, not the wire an ECO draws.

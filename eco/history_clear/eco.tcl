@@ -357,6 +357,7 @@ global_route -end_incremental
 lassign [split $route_signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+run_hook routed
 check_antennas -report_file $::env(STAGE_OUT).antenna.rpt
 puts "antenna violations: [ant::antenna_violation_count]"
 
