@@ -26,19 +26,19 @@ irf_carrier_108,bench_latency_cycles,19
 irf_carrier_108,bench_sustained_end_ns,474482
 irf_carrier_108,bench_sustained_start_ns,57273
 irf_carrier_108,bench_throughput_pct,100
-irf_carrier_108,cell_area_um2,150746
+irf_carrier_108,cell_area_um2,154806
 irf_carrier_108,core_area_um2,284313
 irf_carrier_108,die_area_um2,2.33593e+06
-irf_carrier_108,excepted_endpoints,380
+irf_carrier_108,excepted_endpoints,414
 irf_carrier_108,exceptions,5
-irf_carrier_108,hold_slack_ns,0.052433
+irf_carrier_108,hold_slack_ns,0.081256
 irf_carrier_108,max_delays_ns,5
 irf_carrier_108,period_ns,9.259
-irf_carrier_108,power_mw,60.3333
-irf_carrier_108,setup_slack_ns,0.444341
+irf_carrier_108,power_mw,60.4043
+irf_carrier_108,setup_slack_ns,0.448686
 irf_carrier_108,synth_cells,4412
-irf_carrier_108,timed_endpoints,8015
-irf_carrier_108,wire_length_um,640880
+irf_carrier_108,timed_endpoints,8100
+irf_carrier_108,wire_length_um,642308
 irf_top,bench_cycles,51254
 irf_top,bench_idle_end_ns,371294
 irf_top,bench_idle_start_ns,24074
