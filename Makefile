@@ -836,19 +836,39 @@ CLEAR_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metr
 # registers unmatched.
 .PHONY: equiv-clear-unpatched bus-plan-compare gds-xor gds-xor-bad
 equiv-clear-unpatched: export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/irf_top_108.json)
-equiv-clear-unpatched: export BLOCK := irf_top
 equiv-clear-unpatched: $(PATCHED_sum_mask)
+	@mkdir -p build/hier_108_clear
 	$(call equiv_differs,$(CLEAR_TOP),$(GRADE_TOP)/1_synth.stages,build/hier_108_clear/equiv_unpatched,spare_)
-	@grep -o 'registers without partner.*' build/hier_108_clear/equiv_unpatched.log | cut -c1-300
+	@grep -q 'suspect: .* net eco_clear' build/hier_108_clear/equiv_unpatched.log \
+	  || { echo "equiv-clear-unpatched: FAIL, the difference is not traced to the clear logic"; exit 1; }
+	@grep -E 'Found difference|suspect: ' build/hier_108_clear/equiv_unpatched.log | sed 's/^.*\] //'
 	@echo "equiv-clear-unpatched: $(CLEAR_TOP) is not proved equal to release 1.2's RTL, as it must not be"
 
+# The generated header names the input layouts, which differ, so the plans
+# are compared from their title on.
 bus-plan-compare:
 	@$(call need,doc/bus_plan_108.rst build/hier_108_clear/bus_plan_108.rst)
-	@if diff doc/bus_plan_108.rst build/hier_108_clear/bus_plan_108.rst > build/hier_108_clear/bus_plan.diff; then \
+	@sed '1,/^$$/d' doc/bus_plan_108.rst > build/hier_108_clear/bus_plan_base.rst
+	@sed '1,/^$$/d' build/hier_108_clear/bus_plan_108.rst > build/hier_108_clear/bus_plan_eco.rst
+	@if diff build/hier_108_clear/bus_plan_base.rst build/hier_108_clear/bus_plan_eco.rst > build/hier_108_clear/bus_plan.diff; then \
 	  echo "bus-plan-compare: the ECO's bus plan equals the base's"; \
 	else \
 	  echo "bus-plan-compare: the ECO's bus plan differs from the base's:"; cat build/hier_108_clear/bus_plan.diff; \
 	fi
+
+# the spare groups of both levels and the spares that the ECO uses, for the
+# run records
+.PHONY: spare-picture
+spare-picture:
+	@$(call need,$(GRADE_PARTITION)/6_final.def $(CLEAR_TOP:.v=.def))
+	DEF=$(GRADE_PARTITION)/6_final.def IMAGE=$(GRADE_PARTITION)/spares.png MACRO_LEF=$(SRAM_LEF) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/spare_picture.tcl > $(GRADE_PARTITION)/spare-picture.log 2>&1
+	DEF=$(CLEAR_TOP:.v=.def) IMAGE=$(dir $(CLEAR_TOP))spares-die.png MACRO_LEF=$(GRADE_PARTITION)/6_final.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/spare_picture.tcl > $(dir $(CLEAR_TOP))spare-picture.log 2>&1
+	DEF=$(CLEAR_TOP:.v=.def) IMAGE=$(dir $(CLEAR_TOP))spares-west.png MACRO_LEF=$(GRADE_PARTITION)/6_final.lef \
+	  AREA="300 700 800 1300" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/spare_picture.tcl \
+	  >> $(dir $(CLEAR_TOP))spare-picture.log 2>&1
+	@grep '^spare cells drawn' $(GRADE_PARTITION)/spare-picture.log $(dir $(CLEAR_TOP))spare-picture.log
 
 # the masks that the ECO changed; the release 1.2 ECO, which added cells,
 # must fail the same allow list
@@ -948,7 +968,7 @@ own-checks-108-clear:
 	$(MAKE) BLOCK=irf_top GRADE=108 scan-sim SCAN_NETLIST="$(CLEAR_TOP) $(GRADE_PARTITION)/6_final.v" \
 	  SCAN_STITCH_LOG=$(GRADE_TOP)/3_place.log || status=1; \
 	$(MAKE) BLOCK=irf_top GRADE=108 VARIANT=clear equiv-final || status=1; \
-	$(MAKE) equiv-clear-unpatched || status=1; \
+	$(MAKE) BLOCK=irf_top GRADE=108 equiv-clear-unpatched || status=1; \
 	$(MAKE) BLOCK=irf_top GRADE=108 check-spares SPARE_LAYOUT=$(CLEAR_TOP:.v=.odb) || status=1; \
 	$(MAKE) clear-gate-runs clear-gate-runs-bad || status=1; \
 	$(MAKE) gds-xor gds-xor-bad || status=1; \

@@ -453,6 +453,56 @@ Standard-cell power at the typical corner with 108 MHz activity is
 37.91 mW and 4.82 mW in release 1.2. The standby clear comes after 2^20
 cycles without a trigger, which is 9.71 ms at 108 MHz.
 
+Spare cells and history clear (release 1.4)
+-------------------------------------------
+
+From release 1.4 the 108 MHz grade carries spare cells in its base layers
+at both levels, and its top adds ``CFG_CLEAR`` (packet type 7) by a
+metal-only ECO on those spares. ``make views BLOCK=irf_top GRADE=108``
+builds the spare base, and ``make views BLOCK=irf_top GRADE=108
+VARIANT=clear`` the ECO in ``build/irf_top_108_clear``. The 86.4 MHz grade
+has neither.
+
+A spare group holds one scan flop (``sg13g2_sdfrbpq_1``), one each of
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_buf_1`` and
+``sg13g2_inv_1``, and two ``sg13g2_tielo`` that hold every input low. The
+instances are named ``spare_N_KIND`` (KIND: ``flop``, ``mux2``, ``xor2``,
+``delay``, ``and2``, ``or2``, ``buf``, ``inv``, ``tie0``, ``tie1``), and
+the gates and ties are dont_touch. Each spare flop is clocked from the
+level's ``clk_video`` tree, reset by the level's synchronized reset and
+stitched into a scan chain. A chip-level ECO that reads the views from DEF
+must set dont_touch on the gates again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+   * - partition
+     - 17
+     - one row along the middle of the logic band, 94 um apart
+   * - top
+     - 77
+     - 60 in the west strip (5 columns of 12), 9 in the east strip, 7 in
+       the channels between the partitions, 1 at the clock root
+
+Every cell of the logic regions lies within 100 um of a group. The top's
+south strip under the partitions has none (signoff/pending,
+``spare-reach``).
+
+The release 1.4 top is the base top with new wiring on Metal1 to Metal5
+and Via1 to Via4 only. Its LEF is byte-identical to the base's, its pins
+and outline are the same, and 17 spares are in use: 4 AND2, 4 OR2, 5 MUX2
+and 4 flops in the west strip (``spare_44`` to ``spare_57``). The masks
+that differ from the base's are Metal2, Metal3, Metal4, Metal5 and Via1 to
+Via4 (``make gds-xor``). ``CFG_CLEAR`` outside a header gives no
+``out_error`` and clears the history of the next accepted sweep in all four
+carriers (``doc/interface.rst``). Software that sent type 7 before release
+1.4 must stop doing so, or expect each such word to restart the history of
+the next sweep.
+
 Layout status
 -------------
 

@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3, the 108 MHz grade (commit ddf6b19), rebuilt
+with spare cells in its base layers at both levels, and a metal-only ECO
+on its routed top that adds ``CFG_CLEAR``, packet type 7. Run 20
+(``runs/020-release-1.4.rst``) built every level of releases 1.2, 1.3 and
+1.4 from a clean checkout with an empty build folder and signed off all
+six configurations in one ``make signoff SIGNOFF_FLAGS=--release``. Runs
+18 and 19 record the spare base and the ECO. The 86.4 MHz product is not
+touched: the DEF, netlist and SPEF of ``irf_carrier``, ``irf_top`` and
+``irf_top_sum_mask`` have the same SHA-256 as run 16's.
+
+What changed
+~~~~~~~~~~~~
+
+* The grade's partition carries 17 spare groups and its top 77, each a
+  scan flop, a mux, an XOR, a delay cell, AND2, OR2, a buffer, an inverter
+  and two ties (``doc/specification.rst``, Spare cells). Everything else of
+  the grade is release 1.3's: RTL, outline, pins, clock schedule and
+  constraints.
+* ``CFG_CLEAR`` outside a header gives no ``out_error`` and clears the
+  history of every carrier for the sweep of the next accepted header
+  (``doc/interface.rst``). The change is the patches in
+  ``eco/history_clear/``, applied after release 1.2's, and the ECO
+  ``eco/history_clear/eco.tcl``, which wires 13 spare gates and 4 spare
+  flops and routes 40 nets on Metal2 to Metal5. No cell is added, removed,
+  moved or resized, the top metals are unchanged, and the LEF is the
+  base's.
+* The masks that differ from the base are Metal2 to Metal5 and Via1 to
+  Via4 (``make gds-xor``).
+* Software that sent type 7 before must expect each such word outside a
+  header to restart the history of the next sweep.
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* The grade's partition routes at 54.45% with its spares, over the 54%
+  window (``floorplan-utilization-108``).
+* 299 cells of the top, in the south strip under the partitions and one in
+  a channel, lie beyond 100 um of a spare group (``spare-reach``).
+* The top's clock tree has 1,565 buffers and 9 to 12 levels, and 0.340 ns
+  of skew at the slow corner (the ``clock-metrics`` rows); the fast
+  corner's skew is met.
+* The top's global route leaves 2 tracks over on 2 gcell edges; detailed
+  routing is clean (``grt-overflow``).
+
 Release 1.3
 -----------
 
