@@ -66,19 +66,19 @@ irf_top_108,bench_latency_cycles,19
 irf_top_108,bench_sustained_end_ns,474482
 irf_top_108,bench_sustained_start_ns,57273
 irf_top_108,bench_throughput_pct,100
-irf_top_108,cell_area_um2,661788
+irf_top_108,cell_area_um2,666188
 irf_top_108,core_area_um2,1.12416e+07
 irf_top_108,die_area_um2,1.12972e+07
-irf_top_108,excepted_endpoints,1002
+irf_top_108,excepted_endpoints,1156
 irf_top_108,exceptions,5
-irf_top_108,hold_slack_ns,0.121102
+irf_top_108,hold_slack_ns,0.126378
 irf_top_108,max_delays_ns,9
 irf_top_108,period_ns,9.259
-irf_top_108,power_mw,251.655
-irf_top_108,setup_slack_ns,1.67668
-irf_top_108,synth_cells,15401
-irf_top_108,timed_endpoints,38344
-irf_top_108,wire_length_um,2.04611e+06
+irf_top_108,power_mw,252.814
+irf_top_108,setup_slack_ns,1.58515
+irf_top_108,synth_cells,15476
+irf_top_108,timed_endpoints,38729
+irf_top_108,wire_length_um,2.15363e+06
 irf_top_sum_mask,bench_cycles,51254
 irf_top_sum_mask,bench_idle_end_ns,371294
 irf_top_sum_mask,bench_idle_start_ns,24074
@@ -99,3 +99,23 @@ irf_top_sum_mask,setup_slack_ns,3.98128
 irf_top_sum_mask,synth_cells,15395
 irf_top_sum_mask,timed_endpoints,38344
 irf_top_sum_mask,wire_length_um,2.08476e+06
+irf_top_108_clear,bench_cycles,51254
+irf_top_108_clear,bench_idle_end_ns,297061
+irf_top_108_clear,bench_idle_start_ns,19261
+irf_top_108_clear,bench_latency_cycles,19
+irf_top_108_clear,bench_sustained_end_ns,474482
+irf_top_108_clear,bench_sustained_start_ns,57273
+irf_top_108_clear,bench_throughput_pct,100
+irf_top_108_clear,cell_area_um2,666188
+irf_top_108_clear,core_area_um2,1.12416e+07
+irf_top_108_clear,die_area_um2,1.12972e+07
+irf_top_108_clear,excepted_endpoints,1156
+irf_top_108_clear,exceptions,5
+irf_top_108_clear,hold_slack_ns,0.126223
+irf_top_108_clear,max_delays_ns,9
+irf_top_108_clear,period_ns,9.259
+irf_top_108_clear,power_mw,252.816
+irf_top_108_clear,setup_slack_ns,1.58593
+irf_top_108_clear,synth_cells,15413
+irf_top_108_clear,timed_endpoints,38737
+irf_top_108_clear,wire_length_um,2.15808e+06
