@@ -496,7 +496,9 @@ The spare base's tree is built anew. Its insertion delay at the port
 registers, as the sign-off measures it, is 2.089, 1.363 and 0.940 ns at the
 slow, typical and fast corners (release 1.3: 2.402, 1.505 and 0.997 ns;
 release 1.2: 2.073, 1.373 and 0.969 ns). The ECO leaves the tree as it is.
-The partition's read schedule and balance views are release 1.3's.
+The partition's read schedule picks release 1.3's chain again, with a
+lead of 1.387 ns at the slow corner and 0.571 ns at the fast corner (flow
+figures), and the balance views are written as before.
 
 The release 1.4 top is the base top with new wiring on Metal1 to Metal5
 and Via1 to Via4 only. Its LEF is byte-identical to the base's, its pins
