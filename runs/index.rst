@@ -250,3 +250,36 @@ had them. Area is the placed standard-cell area.
      - not run
      - not read
      - ``017-root-at-pin.rst``
+   * - 18
+     - 12ecf7d
+     - ``irf_carrier_108``, ``irf_top_108``
+     - the grade rebuilt with 17 and 77 spare groups; partition at 54.45%, top reach open in the south strip
+     - +0.448, +1.779 (flow)
+     - 0
+     - +0.083, +0.137 (flow)
+     - 0, 2 tracks on 2 edges
+     - 0
+     - 154,806, 666,188
+     - ``018-spare-base.rst``
+   * - 19
+     - cb92c9f
+     - ``irf_top_108_clear``
+     - CFG_CLEAR as a metal-only ECO: 17 spares, 40 nets, no cell changed, top metals unchanged
+     - +1.780 (flow)
+     - 0
+     - +0.137 (flow)
+     - not run (incremental)
+     - 0
+     - 666,188
+     - ``019-history-clear-eco.rst``
+   * - 20
+     - e40d4f4
+     - all six configurations
+     - release 1.4 with releases 1.2 and 1.3 (SIGNOFF PASS for all six, with ``--release``)
+     - +1.744, +4.335, +3.981, +0.449, +1.585, +1.586
+     - 0
+     - +0.077, +0.134, +0.135, +0.081, +0.126, +0.126
+     - as runs 8, 10, 18 and 19
+     - 0
+     - 148,046, 648,327, 650,909, 154,806, 666,188, 666,188
+     - ``020-release-1.4.rst``
