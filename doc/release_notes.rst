@@ -8,8 +8,11 @@ Release 1.4 is release 1.3, the 108 MHz grade (commit ddf6b19), rebuilt
 with spare cells in its base layers at both levels, and a metal-only ECO
 on its routed top that adds ``CFG_CLEAR``, packet type 7. Run 20
 (``runs/020-release-1.4.rst``) built every level of releases 1.2, 1.3 and
-1.4 from a clean checkout with an empty build folder and signed off all
-six configurations in one ``make signoff SIGNOFF_FLAGS=--release``. Runs
+1.4 from a clean checkout of commit e40d4f4 with an empty build folder,
+and one ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for
+``irf_carrier``, ``irf_top``, ``irf_top_sum_mask``, ``irf_carrier_108``,
+``irf_top_108`` and ``irf_top_108_clear``, with the release bars on
+each. Runs
 18 and 19 record the spare base and the ECO. The 86.4 MHz product is not
 touched: the DEF, netlist and SPEF of ``irf_carrier``, ``irf_top`` and
 ``irf_top_sum_mask`` have the same SHA-256 as run 16's.

@@ -7,7 +7,8 @@ Makefile's own settings. It rebuilt release 1.1 at both levels, release
 1.2's ECO, both levels of the 108 MHz grade with their spares, and the
 history clear's ECO, signed off all six configurations with the release
 bars, and ran the project's own checks on the hierarchies of release 1.2,
-of the grade and of the history clear. It started at 14:04. The grade's
+of the grade and of the history clear. It started at 14:04 and ended at
+15:10 with exit 0 (65 minutes). The grade's
 and the ECO's DEFs are byte-identical to those of runs 18 and 19.
 
 .. image:: img/019-eco-west.png
