@@ -43,6 +43,15 @@ define equiv_differs
 	  || { echo "$(3): FAIL, no register $(4) without partner"; exit 1; }
 endef
 
+# $(call equiv_traced,DIR,NET): after equiv_differs, the difference must be
+# traced to a net whose name starts with NET; prints the differing outputs
+# and the suspects
+define equiv_traced
+	@grep -q 'suspect: .* net $(2)' $(1).log \
+	  || { echo "$(1): FAIL, the difference is not traced to a $(2) net"; exit 1; }
+	@grep -E 'Found difference|suspect: ' $(1).log | sed 's/^.*\] //'
+endef
+
 # Stages after placement source the layout tool's own commands from these
 # hooks (session.tcl after loading, then one named after the step).
 export LAYOUT_HOOKS := tools/hooks
