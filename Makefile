@@ -839,9 +839,7 @@ equiv-clear-unpatched: export RTL_FILES := $(shell python3 -c 'import json, sys;
 equiv-clear-unpatched: $(PATCHED_sum_mask)
 	@mkdir -p build/hier_108_clear
 	$(call equiv_differs,$(CLEAR_TOP),$(GRADE_TOP)/1_synth.stages,build/hier_108_clear/equiv_unpatched,spare_)
-	@grep -q 'suspect: .* net eco_clear' build/hier_108_clear/equiv_unpatched.log \
-	  || { echo "equiv-clear-unpatched: FAIL, the difference is not traced to the clear logic"; exit 1; }
-	@grep -E 'Found difference|suspect: ' build/hier_108_clear/equiv_unpatched.log | sed 's/^.*\] //'
+	$(call equiv_traced,build/hier_108_clear/equiv_unpatched,eco_clear)
 	@echo "equiv-clear-unpatched: $(CLEAR_TOP) is not proved equal to release 1.2's RTL, as it must not be"
 
 # The generated header names the input layouts, which differ, so the plans

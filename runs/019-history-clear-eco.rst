@@ -91,7 +91,6 @@ the antenna check are clean:
 
    eco: 17 spare cells used
    eco: 38 nets routed again
-   [INFO DRT-0199]   Number of violations = 0.
    router markers left: 0
    wiring faults: 0
    antenna violations: 0
@@ -139,16 +138,21 @@ Checks
 
 .. code-block:: text
 
-   [eqcheck] Verdict: EQUIVALENT (exit 0)          ECO netlist against the RTL with both patches
-   Verdict: NOT-EQUIVALENT (exit 1)                 against release 1.2's RTL
-   Found difference for PO: out_error (index 0)
-   diagnosis: suspect: spare_56_mux2 (sg13g2_mux2_1) net eco_clear_request
-   diagnosis: suspect: spare_57_mux2 (sg13g2_mux2_1) net eco_clear_no_error, may have to be the golden's u_packet_decoder.rejected
    gate run +test=clear +period_ns=9.259: PASS in 4 s                    (ECO netlist)
    gate run +test=clear_standby +period_ns=9.259: PASS in 58 s
    clear-gate-runs-bad: the base fails +test=clear: MISMATCH clear: cycle 3330: out_error expected 0 seen 1
+   equiv-clear-unpatched: build/irf_top_108_clear/6_final.v is not proved equal to release 1.2's RTL, as it must not be
    bus-plan-compare: the ECO's bus plan equals the base's
    lef: the ECO's LEF equals the base's
+
+The equivalence checker proves the ECO's netlist equal to the RTL with both
+patches. Against release 1.2's RTL it finds ``out_error`` different and
+names the clear request's spares (``spare_56_and2``, ``spare_55_and2``,
+``spare_56_mux2``, ``spare_57_mux2``, ``spare_56_or2``) on their
+``eco_clear`` nets as the cause. ``make equiv-clear-unpatched`` requires
+that: given a prefix that names no net of this change (``eco_exclude``),
+the same step fails with ``the difference is not traced to a eco_exclude
+net``.
 
 Every run of ``clear``, ``clear_header``, ``clear_reset``,
 ``clear_traffic`` and ``clear_standby`` passes on the ECO's routed netlist
