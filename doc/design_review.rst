@@ -448,7 +448,8 @@ and how release 1.4 answers it.
        while the ECO's registers carry spare names.
      - minor
      - Both levels' final netlists are proved, and the unpatched check
-       looks for unpartnered ``spare_`` registers.
+       requires the difference to be traced to the ECO's ``eco_clear``
+       nets (it is, on ``out_error``).
      - ``make equiv-final`` at both levels, ``make equiv-clear-unpatched``
    * - M11
      - A DEF carries no dont_touch, so a run from the DEF could resize
