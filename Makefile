@@ -680,10 +680,11 @@ directed-runs: $(PATCHED_sum_mask)
 
 # Release 1.4's history clear, in RTL at both grades' periods, on the ECO's
 # routed top, and on the routed base, which has no clear and must fail.
-CLEAR_RUNS := +test=clear +test=clear_header +test=clear_reset +test=clear_traffic +test=clear_standby
+CLEAR_RUNS := +test=clear +test=clear_header +test=clear_reset +test=clear_traffic +test=clear_standby \
+  +test=clear_bin0_only
 CLEAR_FAST_RUNS := '+test=clear +period_ns=9.259' '+test=clear_header +period_ns=9.259' \
   '+test=clear_reset +period_ns=9.259' '+test=clear_traffic +period_ns=9.259' \
-  '+test=clear_standby +period_ns=9.259'
+  '+test=clear_standby +period_ns=9.259' '+test=clear_bin0_only +period_ns=9.259'
 CLEAR_DIRECTED_RUNS := $(CLEAR_RUNS) $(CLEAR_FAST_RUNS) '+test=clear_standby +offset=1'
 CLEAR_TOP ?= build/irf_top_108_clear/6_final.v
 CLEAR_BASE ?= build/irf_top_108/6_final.v

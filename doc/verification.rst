@@ -378,7 +378,9 @@ Release 1.4's testbench is release 1.2's with ``eco/history_clear/tb.patch``
 and its model has ``eco/history_clear/model.patch``, both written from the
 change's text apart from the RTL patch. The model sets a pending clear for
 a type 7 word outside a header, hands it to the next accepted header and
-gives that sweep a cleared limit, as the standby clear does. A reset drops a
+gives that sweep a cleared limit, as the standby clear does. Unlike the
+standby clear, it also leaves bin 0's own write out of the cleared sweep's
+limit, since the clear wins over bin 0's first access. A reset drops a
 pending request.
 
 .. list-table::
@@ -424,26 +426,111 @@ pending request.
        beats before the next trigger, then sweeps 16 beats apart and cut
        early after odd and even counts.
      - Each sweep's fresh count equals the plan, and 79 clears are taken.
+   * - ``clear_bin0_only``
+     - From a fresh reset each, with rank 1 and threshold 0: a word, then a
+       sweep at offset 0 in every slot whose only valid bin is bin 0
+       (1,000), then a sweep with 4,000 in bin 0. The same without the
+       word, with the word and bin 5 valid as well, and after a standby of
+       2^20 + 1,000 beats in place of the word.
+     - Bin 0 valid and bins 1 to 511 missing in the short sweep. With the
+       word alone, bin 0 of the next sweep is stale and passes 4,000, and
+       differs from the run without the word in that bin only. In the other
+       three cases it is fresh and replaced. One history clear or one
+       standby clear is taken per case as planned.
 
 Three release runs change what they expect, because type 7 outside a
 header is no longer rejected: ``config`` sends a stray type 7 at T0 + 22,
 now a clear (4 rejections in place of 5, and sweep 11 all stale); ``resets``
-sends two type 7 words before its resets, no longer rejections; the random
-runs follow the model (seed 1: 97 rejections and 6 clears, in place of 103
-rejections; seed 2: 154 and 4, in place of 158). ``resets`` therefore no
-longer has a rejection decided just before a reset. A type 7 word inside a
-header is rejected as before.
+sends two type 7 words before two added resets, which must drop the pending
+request; the random runs follow the model (seed 1: 97 rejections and 6
+clears, in place of 103 rejections; seed 2: 154 and 4, in place of 158).
+``resets`` keeps its rejection decided just before a reset, and the one a
+beat earlier that shows, with ``HDR_ORDER`` outside a header in place of
+type 7 (2 rejections, as before). A type 7 word inside a header is rejected
+as before.
 
-The five runs pass in RTL at 11.574 and 9.259 ns, and ``clear_standby``
+The six runs pass in RTL at 11.574 and 9.259 ns, and ``clear_standby``
 also with ``+offset=1`` (``make directed-runs``, in CI). They fail on
 release 1.2's RTL, the first line being an ``out_error`` mismatch. In
 ``irf_top_108_clear``'s sign-off the extra bench takes ``exclude``,
 ``exclude_timing``, ``clear``, ``clear_header``, ``clear_reset`` and
-``clear_traffic``. ``clear_standby`` waits out 2^20 cycles and runs only in
-``make directed-runs`` and ``make clear-gate-runs``, which runs all five at
-9.259 ns on the ECO's routed netlist over the grade's partition netlist.
-``make clear-gate-runs-bad`` runs them on the base's routed netlist, where
-each must fail.
+``clear_traffic``. ``clear_standby`` and ``clear_bin0_only`` wait out 2^20
+cycles and run only in ``make directed-runs`` and ``make
+clear-gate-runs``, which runs all six at 9.259 ns on the ECO's routed
+netlist over the grade's partition netlist. ``make clear-gate-runs-bad``
+runs them on the base's routed netlist, where each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make clear-runs``
+     - All 13 runs pass. ``clear_bin0_only`` takes 14 s at 11.574 ns and
+       16 s at 9.259 ns.
+   * - ``make clear-gate-runs``
+     - All six pass on the ECO's routed netlist, ``clear_bin0_only`` in
+       56 s.
+   * - ``make clear-gate-runs-bad``
+     - Each of the six fails on the base. ``clear_bin0_only`` fails first
+       on the word's ``out_error`` (cycle 2,918), then on bin 0 of the
+       corner's next sweep, which the base replaces.
+   * - ``signoff run signoff/irf_top_108_clear.toml --only bench``
+     - The twelve release runs pass in Verilator, ``resets`` included.
+       ``clear_bin0_only`` and the extra bench's runs also pass in the same
+       Verilator build at 9.259 ns.
+
+The RTL follows the specification in the corner of ``clear_bin0_only``. A
+model that counts bin 0's write in the cleared sweep, as the standby clear
+does, fails the run on bin 0 of the next sweep (1,000 expected, 4,000 seen
+passed). A copy of the partition that keeps bin 0's write in the clear's
+cycle fails it on the same bin, and passes ``clear``, ``clear_header``,
+``clear_reset`` and ``clear_traffic``.
+
+The mutant proofs of ``formal/run.sh`` run on the patched copy with
+``FORMAL_DESIGN=irf_top_108_clear`` (``formal/README.rst``). The partition
+proofs read the copy's partition files, which the clear leaves unchanged,
+and the two top-level proofs read the patched top. The mutation patch of
+``forward_first2_high`` applies to the patched ``irf_top.sv`` with fuzz,
+and its mutant copy holds the intended change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Level
+     - Result on the patched copy
+   * - ``sweep_threshold_load``
+     - ``irf_carrier``
+     - PASS, 36 s
+   * - ``sweep_enable_load``
+     - ``irf_carrier``
+     - PASS, 40 s
+   * - ``index_read_unreset``
+     - ``irf_carrier``
+     - PASS, 39 s
+   * - ``first_read_during_init``
+     - ``irf_carrier``
+     - PASS, 21 s
+   * - ``bank0_enable_high``
+     - ``irf_carrier``
+     - PASS, 51 s
+   * - ``forward_first2_high_partition``
+     - ``irf_carrier``
+     - PASS, 13 s
+   * - ``forward_first2_high``
+     - ``irf_top``
+     - PASS, 29 s
+   * - ``forward_first0_high``
+     - ``irf_carrier``
+     - FAIL, 13 s (expected failure)
+   * - ``header_exclude_reset``
+     - ``irf_top``
+     - PASS, 32 s
+
+``run.sh`` exits 0. No proof was written for a survivor among the clear's
+own registers.
 
 Release 1.4's own checks (``make own-checks-108``, then ``make
 own-checks-108-clear``) add:
@@ -466,7 +553,7 @@ own-checks-108-clear``) add:
 * the ECO's bus plan against the base's (``make bus-plan-compare``), and
   the ECO's LEF against the base's.
 
-Not covered: a sweep whose only valid bin is bin 0 right after a clear, in
-which bin 0 drops out of the next sweep's limit (History clear in the
-specification), is in no run, and the model does not follow the RTL there.
-The spare check judges placement reach only, not the wire an ECO draws.
+Not covered: ``clear_bin0_only`` is not in the sign-off's extra bench, so
+the sign-off's coverage and mutant checks do not count it. It drives the
+bin 0 corner at offset 0 with 512-bin sweeps only. The spare check judges
+placement reach only, not the wire an ECO draws.

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Run every mutant proof; exit non-zero if any proof fails or stays undecided.
 # usage: formal/run.sh [proof ...]; FORMAL_BUILD sets the build folder (build/formal),
-# FORMAL_JOBS the proofs run at once (2, each takes two cores)
+# FORMAL_JOBS the proofs run at once (2, each takes two cores), FORMAL_DESIGN the
+# design of every proof in place of its own (a patched copy's, such as irf_top_108_clear)
 
 set -u
 
@@ -25,7 +26,7 @@ header_exclude_reset   irf_top     -                pass irf_top_sum_mask
 selected=" $* "
 
 run_one() {
-  local name=$1 level=$2 abstraction=$3 design=$4
+  local name=$1 level=$2 abstraction=$3 design=${FORMAL_DESIGN:-$4}
   local out=$build/$name
   local options=(--level "$level" --sby "$root/formal/proofs/$name.sby" --out "$out")
   [ -n "$design" ] && options+=(--design "$design")

@@ -77,3 +77,15 @@
            highest[carrier] = 0;
          end
  
+@@ -320,6 +331,11 @@
+         else
+           missing_total[carrier]++;
+ 
++        // The history clear meets bin 0's first access and wins, so bin 0's own write is left out of the
++        // limit. A sweep whose only valid bin is bin 0 therefore leaves a limit of 0.
++        if (bin == 0 && current.history_clear)
++          highest[carrier] = 0;
++
+         result.missing[carrier] = !present;
+         result.fresh[carrier] = fresh;
+         result.replaced[carrier] = replaced;

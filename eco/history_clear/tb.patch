@@ -155,16 +155,24 @@
        expect_replaced(sweeps[13], 1, "after malformed headers");
        expect_replaced(sweeps[14], 1, "threshold 0 rank 6");
        expect_tallies();
-@@ -1187,7 +1261,7 @@
-       start_reset(3);
+@@ -1188,6 +1262,16 @@
        wait_ready();
  
--      // a rejection decided just before the reset, and one just before that shows
+       // a rejection decided just before the reset, and one just before that shows
++      send_packet(packet(TYPE_ORDER, 0));
++      start_reset(3);
++      wait_ready();
++      send_packet(packet(TYPE_ORDER, 0));
++      idle(1);
++      start_reset(3);
++      wait_ready();
++      expected_errors += 2;
++
 +      // a clear requested just before the reset, and one a beat earlier, both dropped by the reset
        send_packet(packet(3'd7, 0));
        start_reset(3);
        wait_ready();
-@@ -1195,7 +1269,6 @@
+@@ -1195,7 +1279,6 @@
        idle(1);
        start_reset(3);
        wait_ready();
@@ -172,7 +180,7 @@
  
        // alone while idle, longer than the minimum, and again during initialization
        idle(100);
-@@ -1623,6 +1696,466 @@
+@@ -1623,6 +1706,555 @@
                 write_beat, write_beat - since, since, model.standby_clears - clears);
      endtask
  
@@ -636,10 +644,99 @@
 +      $display("clear_traffic: %0d sweeps, %0d take a clear", sweep_of.size(), clears);
 +    endtask
 +
++    // A sweep at offset 0 in every slot, so bin r of every carrier is beat T0 + r, whose only valid bins are
++    // bin 0 at 1,000 and bin kept if it is not 0. The next sweep has 4,000 in bin 0, which is replaced by
++    // 1,000 if fresh and passed if stale, and the third sweep is a normal one.
++    task bin0_sweeps(int kept, output int only, output int next);
++      longint trigger;
++
++      trigger = next_trigger;
++      plan_lanes(trigger, 1000);
++      for (longint beat = trigger + 1; beat < trigger + 512; beat++)
++        if (beat != trigger + kept)
++          plan_invalid(beat);
++      sweep(512, 512 + 16, random_order(), offsets_of(0, 0, 0, 0));
++      only = last_sweep;
++      plan_lanes(next_trigger, 4000);
++      sweep(512, 512, random_order(), offsets_of(0, 0, 0, 0));
++      next = last_sweep;
++      random_sweep(512, 512);
++    endtask
++
++    // The history clear wins over bin 0's first access in the cleared sweep, so bin 0's own write is left out
++    // of that sweep's limit. With bin 0 its only valid bin, the next sweep finds bin 0 stale. Without the
++    // word, after a standby clear, or with a second valid bin, bin 0 is fresh in the next sweep.
++    task test_clear_bin0_only();
++      string       cases[4] = '{"clear", "no clear", "clear, bins 0 and 5", "standby clear"};
++      bit          cleared[4] = '{1, 0, 1, 0};
++      int          kept[4] = '{0, 0, 5, 0};
++      int          only[4];
++      int          next[4];
++      int          stale_first[4];
++      int          history;
++      int          clears;
++      longint      word_beat;
++      bit [4095:0] replaced;
++
++      watchdog_cycles = STANDBY_CYCLES + 40000;
++      shadow = new();
++      data_mode = DATA_SCENE;
++      interference_permille = 20;
++
++      for (int k = 0; k < 4; k++) begin
++        history = model.history_clears;
++        clears = model.standby_clears;
++        if (k == 3) begin
++          clear_prologue(int'(STANDBY_CYCLES) + 1000);
++          quiet_start = next_beat + 600;
++          quiet_end = next_trigger - 300;
++        end else begin
++          clear_prologue(512);
++        end
++        if (cleared[k]) begin
++          word_beat = next_beat + 200;
++          plan_packet(word_beat, clear_word());
++          expect_word(word_beat, 1, cases[k]);
++        end
++        bin0_sweeps(kept[k], only[k], next[k]);
++        drain();
++        expect_clears(history, int'(cleared[k]), cases[k]);
++        if (model.standby_clears - clears != int'(k == 3))
++          fail($sformatf("scenario %s: %0d standby clears", cases[k], model.standby_clears - clears));
++      end
++
++      for (int k = 0; k < 4; k++) begin
++        bit fresh;
++
++        fresh = !cleared[k] || kept[k] != 0;
++        stale_first[k] = 0;
++        for (int c = 0; c < 4; c++) begin
++          expect_missing_one(only[k], c, 0, 0, 0, {cases[k], ", bin 0 valid"});
++          expect_missing_one(only[k], c, 1, 511, (kept[k] != 0) ? 510 : 511, {cases[k], ", other bins missing"});
++          expect_fresh_one(only[k], c, 0, 0, int'(k == 1), {cases[k], ", bin 0 of the sweep"});
++          expect_fresh_one(next[k], c, 0, 0, int'(fresh), {cases[k], ", bin 0 of the next sweep"});
++          expect_fresh_one(next[k], c, 1, 511, int'(kept[k] != 0), {cases[k], ", other bins of the next sweep"});
++          replaced = replaced_bins_of(next[k], c);
++          if (replaced[0] != fresh)
++            fail($sformatf("scenario %s: bin 0 of sweep %0d carrier %0d replaced %0d, not %0d", cases[k], next[k], c,
++                           replaced[0], fresh));
++          stale_first[k] += 1 - count_range(fresh_of(next[k], c), 0, 0);
++        end
++        expect_fresh(next[k] + 1, 0, 511, 512, {cases[k], ", sweep after"});
++      end
++      for (int c = 0; c < 4; c++)
++        if (changed_of(next[0], c) != 1)
++          fail($sformatf("scenario clear: sweep %0d carrier %0d differs from the run without CFG_CLEAR in %0d bins, not 1",
++                         next[0], c, changed_of(next[0], c)));
++      expect_tallies();
++      $display("clear_bin0_only: bin 0 stale in the next sweep on %0d, %0d, %0d and %0d carriers", stale_first[0],
++               stale_first[1], stale_first[2], stale_first[3]);
++    endtask
++
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1639,6 +2172,11 @@
+@@ -1639,6 +2271,12 @@
          "exclude": test_exclude();
          "exclude_timing": test_exclude_timing();
          "exclude_standby": test_exclude_standby();
@@ -648,6 +745,7 @@
 +        "clear_reset": test_clear_reset();
 +        "clear_standby": test_clear_standby();
 +        "clear_traffic": test_clear_traffic();
++        "clear_bin0_only": test_clear_bin0_only();
          default: fail($sformatf("no run named %s", test_name));
        endcase
        drain();
