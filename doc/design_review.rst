@@ -484,3 +484,140 @@ and how release 1.4 answers it.
      - Stated in the specification. The top's clock buffers, levels and
        skew are reported for the grade.
      - ``make clock-metrics`` on the grade's top
+
+Top clock distribution (release 1.5)
+------------------------------------
+
+The subsection Top clock distribution of the specification was reviewed
+from the requirements and the subsection before the trunk script was
+written, by one reader who wrote none of it. The reading recomputed the
+branches with the kit's Liberty at all three corners, the trunk's RC from
+the technology LEF, and the sinks and idle activity of release 1.4's
+routed tops. Rows T1 to T12 give what it found and how release 1.5 answers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A partition gate (``sg13g2_slgcp_1``) driving its partition's clock
+       pin (0.073 pF and a stub) takes 0.55 ns with a 0.53 ns slew at the
+       slow corner, and the view's path at that slew is 1.12 ns, so a
+       branch is 1.95 ns and not 1.57 ns. Every pad and the insertion target
+       would grow by about 0.38 ns.
+     - serious
+     - A ``sg13g2_buf_8`` beside each partition gate drives the pin. The
+       estimates and targets were derived again.
+     - the flow's clock report at the tree and routed stages; sign-off
+       clock latency
+   * - T2
+     - The targets were nominal estimates with no room for their error,
+       the plan did not say which arrival the figure is, and the fast
+       figure assumed release 1.4's corner ratio, which came from a tree
+       with long wires.
+     - serious
+     - The figure is the mean of the registers' arrivals midway between
+       early and late, as the sign-off's port budgets take it, so the
+       derates cancel. The schedule aims at 1.70 ns at the slow corner,
+       0.09 ns above the latest estimated branch, and the typical and fast
+       targets (1.13 and 0.72 ns) scale it by the cells' ratios.
+     - sign-off clock latency at three corners, both grades
+   * - T3
+     - The corner ratios were wrong. Delay cells scale 0.42 and light
+       buffers 0.40 to 0.43 from slow to fast, against 0.443 for the
+       partition's view, so a partition balanced at the slow corner comes
+       out about 0.03 ns late at the fast one, and top-to-partition hold
+       (crossbar lanes, configuration chain, the clear's OR into
+       ``u_carrier0``) loses that much of about 0.13 ns.
+     - moderate
+     - Each partition is aimed 25 ps early at the slow corner, and the flow
+       reports every branch at both corners.
+     - ``make flat-timing`` boundary hold at the fast corner
+   * - T4
+     - The sum mask's ECO hangs each new leaf on a spare load of the parent
+       of its reference register's leaf and stops if there is none. Under
+       ``clk_tap_west`` the builder's parents would carry 7.6 loads on
+       average. A new leaf's registers also come earlier than their
+       neighbours.
+     - moderate
+     - The builder keeps every buffer of the tap trees to 7 loads. The ECO
+       top is held to the same skew limit as the base.
+     - rebuilt ``irf_top_sum_mask``: its frozen check, directed runs and
+       clock metrics
+   * - T5
+     - The grade's root tap also took the 7 channel spare flops, from
+       x = 2,370 to 5,641 um and up to 1.45 mm north, so its tree would run
+       along the strip and up the channels, and their middle lies over a
+       partition.
+     - moderate
+     - Each channel's flops get a tap of their own on the trunk at the
+       channel's foot, scheduled like the others.
+     - clock metrics of the 108 MHz top
+   * - T6
+     - The shift simulation runs on the placed netlists, before the tree,
+       so it never sees the trunk, the delay chains, the moved gates or the
+       repeaters of ``test_mode``.
+     - moderate
+     - Shift timing is left to the sign-off's shift mode on the routed
+       layout, and the specification says that the simulation checks the
+       chains' order only. A simulation of the routed netlists with delays
+       was not added.
+     - sign-off ``slack`` in shift mode (listed as a limit of the
+       simulation)
+   * - T7
+     - Nothing kept other nets off TopMetal2 in the south strip, where they
+       would keep only 2 um from the 12 um straps, and the sign-off's
+       design rule check runs TM2.bR.
+     - minor
+     - The builder's nets keep to Metal4 up to TopMetal1, and the trunk's
+       rule spaces it 5 um on TopMetal2. Signal wires on TopMetal2 stand
+       as in releases 1.3 and 1.4.
+     - sign-off ``drc``
+   * - T8
+     - A trunk's TopMetal1 riser hangs on its sinks' gates alone before
+       TopMetal2 is made: about 1,150 um2 of metal against 1.45 um2 of gate,
+       a ratio of about 790 against the limit of 200.
+     - minor
+     - The layout's antenna repair puts a diode at each trunk sink.
+     - the routed top's antenna report, ``make antenna-strict``
+   * - T9
+     - A delay cell behind a partition gate driving the pin takes 1.0 ns
+       with a 0.53 ns slew.
+     - minor
+     - The chain stands between the gate and its buffer, which drives the
+       pin.
+     - the flow's clock report
+   * - T10
+     - The 108 MHz grade's full views give 2.018 ns on the falling arc at
+       the slow corner. Balancing by them would pad the top by about 1 ns.
+     - minor
+     - The schedule reads the balance views, the later of the rising and
+       falling arcs, at the slow corner.
+     - the 108 MHz flow's clock report
+   * - T11
+     - Nothing checks that the partition gates' enable, up to 2.8 mm from
+       its register, still reaches each latch within the low phase after a
+       reset is asserted.
+     - minor
+     - The layout reports that path's delay at the slow corner, which must
+       stay under the low phase.
+     - the flow's clock report
+   * - T12
+     - Each moved gate brings a TopMetal2 via stack and ends the enable and
+       ``test_mode`` nets beside the partitions' clock pins, where global
+       routing was already short of tracks.
+     - minor
+     - Global-route overflow is judged against release 1.4's at each trial.
+     - ``grt-overflow`` (signoff/pending)
+
+Two points were checked and hold. The trunk's load (0.40 to 0.44 pF with
+its sinks) keeps its slew at 0.175 to 0.19 ns at the slow corner with no
+repeater, and the TopMetal2 corridor between y = 31 and 49 um keeps 5 um
+from the straps. The history clear adds no clock load, since its spare
+flops are in the base, and its ECO route gives the top metals no capacity.

@@ -223,9 +223,11 @@ Clocks, reset and power
 -----------------------
 
 There is one clock domain. The ``clk_video`` pin is at the middle of the
-south edge, where the root of the top's tree is. Four partition clock
-gates sit at the root, each driving its own branch to the clock pin at the
-middle of its partition's south edge. A partition's gate is enabled while
+south edge, where the root of the top's tree is. Each partition has a
+clock gate of its own in the top, which drives the clock pin at the middle
+of its partition's south edge. Up to release 1.4 the four gates sit at the
+root. From release 1.5 each stands at its partition's pin, on the top's
+clock trunk (see Top clock distribution). A partition's gate is enabled while
 the reset is asserted and for three cycles after it ends, during memory
 initialization, from the acceptance of a header until 24 cycles after the
 sweep's last bin leaves the crossbar, and for 8 cycles around a standby
@@ -255,6 +257,265 @@ side of the alignment buffer and leakage remain. The idle run of the
 testbench streams noise-level samples with ``in_valid`` high and no
 headers, the worse of the two standby cases, and its standard-cell power
 must stay within 15% of the sustained run's.
+
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the top's clock is carried by a trunk of fixed shape from
+the pin to a few taps, and the tree builder works only below the taps. The
+shape follows from the floorplan, so the insertion delay no longer moves
+with the placement. Both grades use the same plan. The figures below count
+sinks on release 1.4's placements. Sizes come from the kit's slow Liberty
+and the technology LEF.
+
+.. list-table:: Sinks of the top's clock
+   :header-rows: 1
+
+   * - Region
+     - Clock sinks
+     - Registers
+   * - west strip, alignment array
+     - 128 row gates and 8 write-data group gates, 49 registers behind each
+     - 6,664
+   * - west strip, other
+     - input register, packet decoder, configuration, sweep control, read
+       ports, crossbar (108 MHz grade: also 60 spare flops)
+     - 298 (108 MHz grade: 358 and more, see below)
+   * - east strip
+     - combiner, standby timer (108 MHz grade: also 9 spare flops)
+     - 242 (251)
+   * - root
+     - gate control, reset synchronizer, one decoder bit (108 MHz grade:
+       also the root's spare flop)
+     - 9 (10 and more)
+   * - channels
+     - 108 MHz grade only: 7 spare flops in the three channels
+     - 0 (7)
+   * - partition clock pins
+     - ``u_carrier0`` to ``u_carrier3``, each behind its own gate
+     - 
+   * - all
+     - 
+     - 7,213 (7,306 with the grade's 16 mask registers and 77 spare flops)
+
+A partition's Liberty view gives the latest clock path from its pin to its
+registers (``max_clock_tree_path``). At a pin slew of 0.1 ns it is 0.986,
+0.645 and 0.437 ns at the slow, typical and fast corners. The 108 MHz
+grade's balance views give 0.981, 0.643 and 0.437 ns, and its full views,
+which include the read chain's late clock, 1.972, 1.260 and 0.866 ns
+(2.018 ns at the slow corner on the falling arc). The top lines up with the
+balance view, as it does in release 1.4, and takes the later of its rising
+and falling arcs. Each 0.1 ns of pin slew adds about 0.04 ns at the slow
+corner.
+
+Trunk
+^^^^^
+
+Two ``sg13g2_buf_16`` stand beside the pin (x = 3,680.9 um), one for each
+direction. Each drives one trunk net along the south strip on TopMetal2 and
+up into its strip on TopMetal1:
+
+* the west trunk runs 3.3 mm west to the middle of the alignment array and
+  rises 0.7 mm to its tap, and carries the gates of ``u_carrier0`` and
+  ``u_carrier1`` on the way;
+* the east trunk runs 3.6 mm east and rises to the east strip's tap, and
+  carries the gates of ``u_carrier2`` and ``u_carrier3``.
+
+In the south strip TopMetal2 carries the grid's straps at y = 14 to 26 um
+and 54 to 66 um, 12 um wide, so any line beside them must keep 5 um
+(TM2.bR, lines over 5 um wide with over 50 um of parallel run). The trunk is
+2.0 um wide (the layer's minimum) and keeps 5.0 um from every other shape on
+TopMetal2, which places it in the corridor between y = 31 and 49 um. The
+rule is a non-default rule of the trunk nets, since the technology LEF gives
+TopMetal2 only the 2 um spacing. On TopMetal1 the risers are 1.64 um wide
+with 3.28 um of spacing. The trunk nets may use only these two layers, but
+for the way into a pin. The tree builder's own nets keep to Metal4 up to
+TopMetal1, so that the trunk is the only clock net on TopMetal2. Before
+TopMetal2 is made, a trunk's TopMetal1 riser hangs on the gates of its
+sinks alone (about 1,150 um2 of metal on the west riser against 1.45 um2 of
+gate on a ``sg13g2_buf_16``), so the layout's antenna repair puts a diode
+at each trunk sink, and the antenna reports of the routed top cover it.
+
+At 2.0 um, TopMetal2 has 7.3 mohm/um and about 0.09 fF/um, and TopMetal1 at
+1.64 um has 12.8 mohm/um and 0.11 fF/um. The east trunk, the longer, is
+about 0.41 pF of wire and 0.44 pF with its loads. A ``sg13g2_buf_16`` at the
+slow corner drives that in 0.22 to 0.24 ns with an output slew of 0.19 ns,
+and the wire adds about 5 ps of RC delay at the far end. A trunk buffer
+keeps the slew under 0.25 ns up to 0.57 pF, about 6 mm of TopMetal2, so
+neither trunk needs a repeater. On Metal5 the same run would need one every
+millimetre.
+
+Taps, stripes and gates
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Fed from
+     - Drives
+   * - ``clk_tap_array``
+     - west trunk
+     - the 136 gates of the alignment array
+   * - ``clk_tap_west``
+     - west trunk
+     - the west strip's other registers
+   * - ``clk_tap_east``
+     - east trunk
+     - the east strip's registers
+   * - ``clk_tap_root``
+     - the pin
+     - the root's registers
+   * - ``clk_tap_channel1`` to ``clk_tap_channel3``
+     - the trunk at the channel's foot
+     - a channel's spare flops (108 MHz grade)
+
+Each tap is a ``sg13g2_buf_16`` at the middle of its sinks, but a channel's
+tap, which stands in the south strip at the channel's foot. The tree
+builder builds one tree on each tap's net, with at most 7 loads on any of
+its buffers, so that every buffer keeps one load of the kit's 8 for a later
+ECO leaf. The sinks are found by region and connection, not by name.
+
+Each of the 136 array gates drives a stripe of 49 registers, two rows tall
+and about 695 um long. The flow builds the stripe itself: the registers are
+taken in order along the stripe in 7 groups of 7, each behind a
+``sg13g2_buf_4`` leaf at its group's middle, and the 7 leaves hang on one
+``sg13g2_buf_8`` beside the gate. The gate and that driver stand at the
+middle of the stripe's registers, where release 1.4 put the gates at the
+array's east edge. The gate then drives a buffer next to it instead of
+300 um of wire, and the driver reaches each end of the stripe over half
+its length. The gate's enable comes from the write pointer, a whole cycle
+ahead, and gains at most 350 um of wire. A stripe has 8 buffers, 1,088 for
+the array, against 9 in release 1.4 (the builder added a buffer between
+gate and stripe driver) and 12 to 14 when the builder builds stripes alone.
+
+The partition gates move from the root to their partitions' pins, each on
+its trunk just below the pin. A gate at the root had to drive up to 2.8 mm
+of wire through its own buffers, which made each partition branch a tree of
+its own, balanced separately. On the trunk each branch is the gate, one
+``sg13g2_buf_8`` beside it and a short stub to the pin. The gate
+(``sg13g2_slgcp_1``) cannot drive the pin itself: the pin's 0.073 pF would
+take 0.55 ns through it with a 0.53 ns slew at the slow corner. The buffer
+drives the pin in about 0.17 ns with a 0.09 ns slew.
+
+The enable register stays at the root, so its path to the gates grows to
+at most 2.8 mm. That path is a whole cycle long and the gates are clocked
+about 1 ns ahead of the register, which gives it about 8 ns at 86.4 MHz and
+6 ns at 108 MHz. After a reset is asserted the register is set at once, and
+its output reaches the farthest gate through the layout's repeaters in
+about 2 ns at the slow corner (reset to output and 2.8 mm of repeated
+wire), well inside the low phase of the clock (5.8 ns and 4.6 ns), so each
+gate's latch still opens within one cycle. The layout reports that path.
+
+Balance
+^^^^^^^
+
+The taps and partition branches are balanced by a schedule. After the
+trees are built, the flow takes the mean arrival at the slow corner of the
+registers behind each tap, each midway between its early and late arrival
+as the sign-off takes it, and for each partition the pin's arrival plus
+the view's path at the pin's slew. The target is the plan's insertion delay
+below, or the latest branch where that comes later, which is then reported
+as a miss. Every branch gets a chain of cells ahead of its tap, or between
+its partition gate and the gate's buffer. Cells go in one at a time, each
+the largest of ``sg13g2_dlygate4sd3_1`` (about 0.64 ns at the slow corner
+into a tap), ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1`` and the
+buffers that does not pass the aim by more than 20 ps, until the branch is
+within 20 ps of it. A delay cell keeps the levels down. Lengths are not
+matched, since the trunk's wire delay is a few picoseconds.
+
+The schedule works on the placement's estimates, which price the trunk and
+the branches' stubs higher than extraction does, by 0.01 to 0.09 ns
+depending on the branch (run 21). Each branch's difference, measured on the
+grade's routed top by ``make clock-offsets``, is kept in
+``flow/irf_top/clock_offsets_GRADE.tcl`` and subtracted from its aim in the
+next build.
+
+The first build also showed that each path of the top keeps 0.43 to 0.45
+of its slow delay at the fast corner, and a partition's 0.42, so a
+partition balanced at the slow corner comes out about 0.02 ns early at the
+fast one. A partition is therefore aimed 20 ps late at the slow corner.
+The flow reports every branch at the slow and fast corners.
+
+Estimated from the tables at the slow corner, the array's path is 0.26 ns
+for the trunk buffer, 0.13 ns for the tap, 0.34 ns for two levels of the
+builder, 0.25 ns for the gate, 0.20 ns for the stripe driver, 0.17 ns for
+the leaf and 0.04 ns of stripe wire, 1.39 ns in all (plus 0.2 ns if the
+builder needs a third level). A partition's is 0.26 ns to the gate,
+0.20 ns through it, 0.17 ns through its buffer and 0.98 ns inside,
+1.61 ns. The sign-off's derates of 5% early and late cancel in the midway
+arrival. The plan first aimed at 1.70 ns. The first build (run 21) put the
+partition branches at 1.78 to 1.80 ns once extracted: the estimate left out
+the clock port's own driver (0.08 ns), and the trunk buffers carry
+0.4 to 0.55 pF with the stubs to the taps and gates, so they take 0.29 ns,
+and the gates 0.23 ns. The target is therefore 1.80 ns, the partitions'
+path with nothing added. The array is padded by about 0.15 ns, the west
+and east taps by about 0.5 ns and the root's tap by about 1.3 ns. The
+typical and fast figures below scale the slow one by the ratios above and
+by the tables' typical ratios (0.65 to 0.72).
+
+.. list-table:: Targets of the top's clock
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - insertion delay at the port registers, as the sign-off measures it
+       (mean of the midway arrivals)
+     - 1.80 ns
+     - 1.20 ns
+     - 0.78 ns
+   * - cells from the pin to the array's registers
+     - 7 to 9
+     - 
+     - 
+   * - cells from the pin to any other register
+     - at most 10
+     - 
+     - 
+   * - clock buffers, 86.4 MHz top
+     - about 1,220
+     - 
+     - 
+   * - clock buffers, 108 MHz top
+     - about 1,240
+     - 
+     - 
+
+Each insertion figure is held to 50 ps, at every corner and in both
+grades. Release 1.4's figures were 2.089, 1.363 and 0.940 ns (108 MHz grade)
+and 2.073, 1.373 and 0.969 ns (release 1.2), so a chip that places this
+block balances its clock about 0.4 ns earlier than before.
+
+Consequences
+^^^^^^^^^^^^
+
+* Scan shift runs at 25 MHz through the same tree, with every gate
+  transparent under ``test_mode``. No chain crosses a partition boundary,
+  and the top's registers are held within 0.1 ns of each other. The
+  sign-off times shift on the routed layout. The shift simulation runs on
+  the placed netlists, without the tree, so it checks the chains' order and
+  not their timing.
+* ``test_mode`` and the partition gates' enable reach the gates over the
+  south strip and get repeaters from the layout's repair.
+* Release 1.2's sum mask adds three leaf buffers, each on a spare load of
+  the parent of a reference register's leaf, found by query. On the new
+  tree these parents are the builder's buffers below ``clk_tap_west`` and
+  ``clk_tap_east``, which keep a load to spare. The new leaf drives fewer
+  registers than its siblings and comes a little earlier, so the ECO top
+  is held to the same skew limit as the base.
+* Release 1.4's spare flops are part of the base, so the clear adds no
+  clock load. The west strip's 60 spare flops hang on ``clk_tap_west``, the
+  east strip's 9 on ``clk_tap_east``, the root's one on ``clk_tap_root``,
+  and each channel's on a tap of its own at the channel's foot, since a
+  tree from the root would run up to 2 mm along the strip and then up the
+  channels. Once used, a spare flop is timed like any register of its tap.
+* Idle power. The trunk, its four gates and the taps switch every cycle, as
+  the root and the gates did before. Between sweeps the partitions and the
+  array's stripes but one stay gated as before, so the trunk's own wire
+  (about 0.8 pF) is the main new idle load. The clock network's power is
+  reported before and after release 1.5.
 
 Timing
 ------
