@@ -184,6 +184,58 @@ proc annotated_share {} {
   return [list [expr {$total - [dict get $counts unannotated]}] $total]
 }
 
+# the top's clock network
+# Buffers, delay cells and clock gates from the clock port to the top's
+# registers and the partition pins. Their switching power covers the clock
+# nets' wires and pins, and the registers' own clock power stays under
+# Sequential.
+proc top_clock_network {port} {
+  set network {}
+  set queue [list [get_nets -of_objects [get_ports $port]]]
+  array set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_lib_cells -of_objects $cell]
+      if {[info exists seen($name)]} {
+        continue
+      }
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]
+          || ([get_property $master is_clock_gate]
+              && [get_property [$master find_liberty_port [get_property $pin lib_pin_name]] is_clock])} {
+        set seen($name) 1
+        lappend network $cell
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend queue [get_nets -of_objects $out]
+        }
+      }
+    }
+  }
+  return $network
+}
+
+proc cells_power {cells} {
+  with_output_to_variable text {report_power -instances $cells -digits 6}
+  set total 0.0
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage power name]
+        && [string is double -strict $power]} {
+      set total [expr {$total + $power}]
+      incr count
+    }
+  }
+  if {$count != [llength $cells]} {
+    fail "the instance power report gives $count of [llength $cells] cells"
+  }
+  return $total
+}
+
 # Each partition's clock pin has the name of the top's clock port.
 set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
 set clock_pins [lmap instance $partitions {string cat $instance/$clock_port}]
@@ -237,21 +289,18 @@ foreach run {sustained idle} {
   # the share of named cells, such as those that an ECO added
   if {[info exists ::env(POWER_CELLS)] && $::env(POWER_CELLS) ne ""} {
     set named [get_cells $::env(POWER_CELLS)]
-    with_output_to_variable text {report_power -instances $named -digits 6}
-    set named_power 0.0
-    set count 0
-    foreach line [split $text \n] {
-      if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
-          && [string is double -strict $total]} {
-        set named_power [expr {$named_power + $total}]
-        incr count
-      }
-    }
-    if {$count != [llength $named]} {
-      fail "the instance power report gives $count of [llength $named] named cells"
-    }
-    say [format "idle power: %s, %d named cells %.4f mW" $run $count [expr {$named_power * 1e3}]]
+    set named_power [cells_power $named]
+    say [format "idle power: %s, %d named cells %.4f mW" $run [llength $named] [expr {$named_power * 1e3}]]
   }
+
+  if {![info exists clock_network]} {
+    set clock_network [top_clock_network $clock_port]
+    if {![llength $clock_network]} {
+      fail "no clock network found from $clock_port"
+    }
+  }
+  say [format "idle power: %s, top clock network of %d cells %.3f mW" \
+    $run [llength $clock_network] [expr {[cells_power $clock_network] * 1e3}]]
 
   if {$share < $annotated_min} {
     lappend failed [format "%s: %.1f%% of pins annotated, below %.0f%%" $run [expr {$share * 100}] [expr {$annotated_min * 100}]]
