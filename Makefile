@@ -347,6 +347,14 @@ clock-picture: $(OUT)/4_cts.def
 	  openroad -no_init -no_splash -gui scripts/clock_picture.tcl >> $(OUT)/clock-picture.log 2>&1
 	@for image in $(CLOCK_PICTURES); do [ -s $$image ] || { tail -n 20 $(OUT)/clock-picture.log; exit 1; }; done
 
+# the top's clock trunk, its taps, pads and partition branches, routed
+.PHONY: trunk-picture
+trunk-picture: $(OUT)/6_final.def
+	DEF=$< IMAGE=$(OUT)/trunk.png RESOLUTION=4 TRUNK_RULE=clock_trunk QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui scripts/trunk_picture.tcl > $(OUT)/trunk-picture.log 2>&1 \
+	  || { tail -n 20 $(OUT)/trunk-picture.log; exit 1; }
+	@[ -s $(OUT)/trunk.png ] || { tail -n 20 $(OUT)/trunk-picture.log; exit 1; }
+
 # the cells that the release 1.2 ECO added, over the whole die, the west
 # top's configuration registers and the east end, for the run records
 ECO_PICTURE_DIR := build/irf_top_sum_mask
@@ -614,7 +622,7 @@ CLOCK_CORNERS := slow fast
 clock-metrics clock-metrics-bad: export SDC := $(HIER_SDC)
 clock-metrics clock-metrics-bad: export MACRO_LIB_SLOW := $(MACRO_LIB_SLOW_irf_top)
 clock-metrics clock-metrics-bad: export MACRO_LIB_FAST := $(MACRO_LIB_FAST_irf_top)
-clock-metrics clock-metrics-bad: export CLOCK_MAX_BUFFERS := 1500
+clock-metrics clock-metrics-bad: export CLOCK_MAX_BUFFERS := 1400
 clock-metrics clock-metrics-bad: export CLOCK_MAX_LEVELS := 10
 clock-metrics clock-metrics-bad: export CLOCK_MAX_SKEW := 0.1
 clock-metrics clock-metrics-bad: export HOLD_MAX_CELLS := 1000

@@ -69,3 +69,44 @@ foreach corner $corners {
       [expr {$arrival + $inside - [mean $boundary]}]]
   }
 }
+
+# port registers
+# The insertion delay that the chip balances its clock to: the mean arrival
+# at the registers that capture in_* or launch out_*.
+set register_clock {}
+foreach pin [all_registers -rise_clock clk_video -edge_triggered -clock_pins] {
+  dict set register_clock [get_full_name [$pin instance]] $pin
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from [get_ports in_*] -endpoints_only -flat] \
+    [get_fanin -to [get_ports out_*] -startpoints_only -flat]] {
+  if {![get_property $pin is_port]} {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $register_clock $name]} {
+      dict set port_cells $name 1
+    }
+  }
+}
+foreach corner $corners {
+  set times [lmap name [dict keys $port_cells] {clock_arrival [dict get $register_clock $name] $corner}]
+  puts [format "%s port registers: %d, mean clock arrival %.3f" $corner [llength $times] [mean $times]]
+}
+
+# partition gate enables
+# After a reset the enable register's output must reach every partition
+# gate well within the clock's low phase.
+foreach pin [get_pins $clock_partition_pins] {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set gate [$driver instance]
+  while {![get_property [get_lib_cells -of_objects $gate] is_clock_gate]} {
+    set input [lindex [get_pins -of_objects $gate -filter "direction == input"] 0]
+    set gate [[lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0] instance]
+  }
+  set enable [get_pins [get_full_name $gate]/GATE]
+  foreach corner $corners {
+    with_output_to_variable text {report_checks -to $enable -path_delay max -scene $corner -format full -digits 3}
+    if {[regexp {([0-9.]+)\s+clock network delay} $text -> launch] && [regexp {([0-9.]+)\s+data arrival time} $text -> arrival]} {
+      puts [format "%s enable of %s: %.3f ns after its register's clock" $corner [get_full_name $gate] [expr {$arrival - $launch}]]
+    }
+  }
+}

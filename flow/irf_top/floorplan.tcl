@@ -131,27 +131,26 @@ foreach inst [$block getInsts] {
 }
 puts "partition ties: $placed_ties"
 
-# clock root
-# The four partition clock gates sit in the south strip at the middle, where
-# the clock pin is, each feeding its own branch.
+# partition clock gates
+# Each partition's clock gate stands on the clock trunk just below its
+# partition's clock pin, west of the pin, leaving room east of it for the
+# buffer that drives the pin.
 set middle [expr {0.24 + 0.48 * round(($width / 2.0 - 0.24) / 0.48)}]
-set gates [lmap name $partitions {
-  set clock_net [[[$block findInst $name] findITerm clk_video] getNet]
+set y [expr {round(($south - $halo_y - 2 * $row_height) * $dbu)}]
+foreach name $partitions {
+  set pin [[$block findInst $name] findITerm clk_video]
+  set clock_net [$pin getNet]
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set gate [$iterm getInst]
     }
   }
-  set gate
-}]
-set gate_step [expr {[[[lindex $gates 0] getMaster] getWidth] + round(4 * $site_width * $dbu)}]
-set x [expr {round(($middle - 2 * $gate_step / double($dbu)) / $site_width) * round($site_width * $dbu)}]
-set y [expr {round($root_rows * $row_height * $dbu)}]
-foreach gate $gates {
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$gate getMaster] getWidth] - round(4 * $site_width * $dbu)}]
+  set x [expr {round($x / ($site_width * $dbu)) * round($site_width * $dbu)}]
   $gate setOrient [row_orient $y]
   $gate setLocation $x $y
   $gate setPlacementStatus FIRM
-  incr x $gate_step
 }
 
 # The reset synchronizer and the gate enable stay beside the root.

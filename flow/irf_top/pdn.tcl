@@ -36,6 +36,29 @@ add_pdn_connect -grid partition -layers [list $strap_layer $top_layer]
 
 pdngen
 
+# TM2.bR keeps any TopMetal2 line 5 um from a strap wider than 5 um, where
+# the technology LEF knows only 2 um. A 3 um band beside each such strap is
+# closed to signals, which the router then keeps 2 um from.
+set dbu [$block getDbUnitsPerMicron]
+set bands 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $top_layer} continue
+      set y0 [expr {[$box yMin] / double($dbu)}]
+      set y1 [expr {[$box yMax] / double($dbu)}]
+      if {$y1 - $y0 <= $wide_spacing_width} continue
+      set x0 [expr {[$box xMin] / double($dbu)}]
+      set x1 [expr {[$box xMax] / double($dbu)}]
+      set margin [expr {$wide_spacing - $top_spacing_min}]
+      create_obstruction -layer $top_layer -region [list $x0 [expr {max(0.0, $y0 - $margin)}] $x1 $y0] -except_pg
+      create_obstruction -layer $top_layer -region [list $x0 $y1 $x1 [expr {$y1 + $margin}]] -except_pg
+      incr bands 2
+    }
+  }
+}
+puts "TopMetal2 bands beside wide straps: $bands"
+
 # No top signal may cross a partition. The partition leaves TopMetal2 free,
 # so it is blocked there for signals, after the grid, which would otherwise
 # stop at the blockage.

@@ -6,7 +6,11 @@ set route_signal_layers Metal2-TopMetal2
 # take Metal2 and Metal3 at three to five times their extracted resistance,
 # so with clocks there the west trunk read 0.3 ns slow at global route, and
 # the partitions, balanced on that, came out 0.2 ns late once extracted.
-set route_clock_layers Metal4-TopMetal2
+# TopMetal2 is the trunk's alone. The trunk's nets are known by their rule
+# at every stage.
+set route_clock_layers Metal4-TopMetal1
+set trunk_rule clock_trunk
+set trunk_layers TopMetal1-TopMetal2
 set route_layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.1 TopMetal2 0.1}
 
 # The placement is spread once more ahead of the tree at the placement's own

@@ -48,6 +48,9 @@ set top_width 12.0
 set top_spacing 28.0
 set top_pitch 80.0
 set top_offset 14.0
+set wide_spacing_width 5.0
+set wide_spacing 5.0
+set top_spacing_min 2.0
 
 # placement
 # The long wires of the top get their buffers from the slew repair, which
@@ -72,7 +75,7 @@ set scan_out_buffer sg13g2_buf_2
 set scan_stripe_pattern {^array_([0-9]+)$}
 # cells this close to a region may join it (regions.tcl)
 set region_reach 10.0
-set region_join_cells {clkbuf_* input* output* block_diode_* port_diode_*}
+set region_join_cells {clkbuf_* input* output* block_diode_* port_diode_* trunk_diode_*}
 set region_gate_cells {sg13g2_*lgcp_*}
 
 # spare cells
