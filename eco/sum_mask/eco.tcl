@@ -84,6 +84,9 @@ proc new_cell {master name near connections} {
 
 # the net of a source as it reaches a register's next-state gate, which may
 # be a buffered copy near the register
+# The walk passes buffers and pairs of inverters, which timing repair
+# strings on long nets as well (release 1.5's base has a pair on the way to
+# header_enable).
 proc source_near {flop source} {
   set next [[driver_of [pin_net $flop D]] getInst]
   foreach iterm [$next getITerms] {
@@ -92,14 +95,21 @@ proc source_near {flop source} {
     }
     set net [$iterm getNet]
     set copy $net
+    set inverted 0
     while {$net ne $source} {
       set driver [driver_of $net]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match sg13g2_buf_* $master]} {
         break
       }
       set net [pin_net [$driver getInst] A]
     }
-    if {$net eq $source} {
+    if {$net eq $source && !$inverted} {
       return $copy
     }
   }
