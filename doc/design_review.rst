@@ -575,9 +575,10 @@ it.
        would keep only 2 um from the 12 um straps, and the sign-off's
        design rule check runs TM2.bR.
      - minor
-     - The builder's nets keep to Metal4 up to TopMetal1, and the trunk's
-       rule spaces it 5 um on TopMetal2. Signal wires on TopMetal2 stand
-       as in releases 1.3 and 1.4.
+     - The builder's nets keep to Metal4 up to TopMetal1. The grid closes a
+       3 um band beside every TopMetal2 strap to signals, so that the
+       router's 2 um spacing makes 5 um for the trunk and every other
+       TopMetal2 wire.
      - sign-off ``drc``
    * - T8
      - A trunk's TopMetal1 riser hangs on its sinks' gates alone before
@@ -618,6 +619,6 @@ it.
 
 Two points were checked and hold. The trunk's load (0.40 to 0.44 pF with
 its sinks) keeps its slew at 0.175 to 0.19 ns at the slow corner with no
-repeater, and the TopMetal2 corridor between y = 31 and 49 um keeps 5 um
-from the straps. The history clear adds no clock load, since its spare
+repeater. The corridors that the straps leave in the south strip are
+given in the specification. The history clear adds no clock load, since its spare
 flops are in the base, and its ECO route gives the top metals no capacity.

@@ -321,20 +321,26 @@ up into its strip on TopMetal1:
 * the east trunk runs 3.6 mm east and rises to the east strip's tap, and
   carries the gates of ``u_carrier2`` and ``u_carrier3``.
 
-In the south strip TopMetal2 carries the grid's straps at y = 14 to 26 um
-and 54 to 66 um, 12 um wide, so any line beside them must keep 5 um
-(TM2.bR, lines over 5 um wide with over 50 um of parallel run). The trunk is
-2.0 um wide (the layer's minimum) and keeps 5.0 um from every other shape on
-TopMetal2, which places it in the corridor between y = 31 and 49 um. The
-rule is a non-default rule of the trunk nets, since the technology LEF gives
-TopMetal2 only the 2 um spacing. On TopMetal1 the risers are 1.64 um wide
-with 3.28 um of spacing. The trunk nets may use only these two layers, but
-for the way into a pin. The tree builder's own nets keep to Metal4 up to
-TopMetal1, so that the trunk is the only clock net on TopMetal2. Before
-TopMetal2 is made, a trunk's TopMetal1 riser hangs on the gates of its
-sinks alone (about 1,150 um2 of metal on the west riser against 1.45 um2 of
-gate on a ``sg13g2_buf_16``), so the layout's antenna repair puts a diode
-at each trunk sink, and the antenna reports of the routed top cover it.
+In the south strip TopMetal2 carries the grid's straps at y = 8 to 20 um
+and 48 to 60 um, 12 um wide, so any line beside them must keep 5 um
+(TM2.bR, lines over 5 um wide with over 50 um of parallel run). The
+technology LEF gives TopMetal2 only its 2 um spacing, and a trunk rule with
+5 um on TopMetal2 kept the global router off the layer altogether (run 21).
+The grid therefore closes a 3 um band beside every strap of TopMetal2 to
+signals, over the whole die, and the router's own 2 um then makes 5 um. In
+the south strip this leaves the corridors between y = 25 and 43 um and
+between 65 and 79 um for the trunk. The trunk is 2.0 um wide (the layer's
+minimum), and its TopMetal1 risers 1.64 um. The trunk's rule gives every
+layer a width, since with a layer left out the detailed router took the
+trunk down to a minimum-width Metal5, and makes Metal4 and Metal5 1.6 um
+wide for the way down to a pin. The trunk nets may use only TopMetal1 and
+TopMetal2, but for the way into a pin. The tree builder's own nets keep to
+Metal4 up to TopMetal1, so that the trunk is the only clock net on
+TopMetal2. Before TopMetal2 is made, a trunk's TopMetal1 riser hangs on the
+gates of its sinks alone (about 1,150 um2 of metal on the west riser
+against 1.45 um2 of gate on a ``sg13g2_buf_16``), so the layout's antenna
+repair puts a diode at each trunk sink, and the antenna reports of the
+routed top cover it.
 
 At 2.0 um, TopMetal2 has 7.3 mohm/um and about 0.09 fF/um, and TopMetal1 at
 1.64 um has 12.8 mohm/um and 0.11 fF/um. The east trunk, the longer, is
@@ -403,9 +409,10 @@ at most 2.8 mm. That path is a whole cycle long and the gates are clocked
 about 1 ns ahead of the register, which gives it about 8 ns at 86.4 MHz and
 6 ns at 108 MHz. After a reset is asserted the register is set at once, and
 its output reaches the farthest gate through the layout's repeaters in
-about 2 ns at the slow corner (reset to output and 2.8 mm of repeated
-wire), well inside the low phase of the clock (5.8 ns and 4.6 ns), so each
-gate's latch still opens within one cycle. The layout reports that path.
+about 2 ns at the slow corner (2.1 ns to ``u_carrier3``'s gate in run 23),
+well inside the low phase of the clock (5.8 ns and 4.6 ns), so each gate's
+latch still opens within one cycle. The layout's clock report gives that
+path at each stage.
 
 Balance
 ^^^^^^^
@@ -424,12 +431,21 @@ buffers that does not pass the aim by more than 20 ps, until the branch is
 within 20 ps of it. A delay cell keeps the levels down. Lengths are not
 matched, since the trunk's wire delay is a few picoseconds.
 
-The schedule works on the placement's estimates, which price the trunk and
-the branches' stubs higher than extraction does, by 0.01 to 0.09 ns
-depending on the branch (run 21). Each branch's difference, measured on the
-grade's routed top by ``make clock-offsets``, is kept in
-``flow/irf_top/clock_offsets_GRADE.tcl`` and subtracted from its aim in the
-next build.
+Each measure of the schedule routes the design globally and takes its
+parasitics from the global routes, with the trunk on its own layers. The
+placement's estimates read the branches 0.02 to 0.15 ns from their
+extracted arrivals, by a different amount at each build, and corrections
+carried from one build to the next did not settle (run 22). The global
+routes read the trunk's far end within 5 ps of extraction and each branch
+within about 0.06 ns.
+
+Before the padding, two steps even out the builder's trees below the west,
+east, root and channel taps. A leaf that drives one or two registers comes
+out early however it is sized, so its registers join the nearest leaf of
+the same tree within 80 um that has room for them. Every other leaf then
+takes the size, from ``sg13g2_buf_1`` to ``sg13g2_buf_8``, that brings its
+registers nearest to its branch's mean. The builder itself is told to put
+no skew on purpose (``-max_skew 0``), which it otherwise spends on timing.
 
 The first build also showed that each path of the top keeps 0.43 to 0.45
 of its slow delay at the fast corner, and a partition's 0.42, so a
