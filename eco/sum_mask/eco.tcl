@@ -216,8 +216,16 @@ proc attach_load {inst pin net} {
 
 set fanout_reach 100.0
 set fanout_buffers 0
+# A copy that the ECO's moves left without a load takes the next one, so
+# that no repeater of the base is left driving nothing (release 1.5's base
+# had a second inverter on a carrier's present term).
 proc join_load {inst pin net} {
-  lassign [nearest_spare [copies_of $net] $inst] copy copy_distance
+  set copies [copies_of $net]
+  set orphans [lmap copy $copies {expr {[loads_of $copy] == 0 && [driver_of $copy] ne "NULL" ? $copy : [continue]}}]
+  if {[llength $orphans]} {
+    set copies $orphans
+  }
+  lassign [nearest_spare $copies $inst] copy copy_distance
   if {$copy eq "NULL"} {
     error "eco: no copy of [$net getName] can take a load for [$inst getName]/$pin"
   }
