@@ -372,7 +372,8 @@ and how release 1.4 answers it.
        gives it priority. The specification states the one corner this
        leaves: bin 0 as the only valid bin of the cleared sweep drops out
        of its limit.
-     - ``clear``, ``clear_header``, ``clear_traffic`` and ``config`` in
+     - ``clear``, ``clear_header``, ``clear_traffic``, ``clear_bin0_only``
+       (the corner left, from release 1.5) and ``config`` in
        RTL (``make directed-runs``), on the ECO's netlist (``make
        clear-gate-runs``) and in ``irf_top_108_clear``'s sign-off bench
    * - M2
@@ -536,9 +537,11 @@ it.
        (crossbar lanes, configuration chain, the clear's OR into
        ``u_carrier0``) loses that much of about 0.13 ns.
      - moderate
-     - Each partition is aimed 25 ps early at the slow corner, and the flow
-       reports every branch at both corners.
-     - ``make flat-timing`` boundary hold at the fast corner
+     - The flow reports every branch at both corners. The first build
+       showed the ratios the other way (top paths 0.43 to 0.45, the
+       partitions 0.42), so each partition is aimed 20 ps late at the slow
+       corner instead (run 21).
+     - ``make flat-timing`` boundary hold at the fast corner (run 23)
    * - T4
      - The sum mask's ECO hangs each new leaf on a spare load of the parent
        of its reference register's leaf and stops if there is none. Under
@@ -549,7 +552,7 @@ it.
      - The builder keeps every buffer of the tap trees to 7 loads. The ECO
        top is held to the same skew limit as the base.
      - rebuilt ``irf_top_sum_mask``: its frozen check, directed runs and
-       clock metrics
+       clock metrics (run 23, 0.0998 ns at the slow corner)
    * - T5
      - The grade's root tap also took the 7 channel spare flops, from
        x = 2,370 to 5,641 um and up to 1.45 mm north, so its tree would run
@@ -558,7 +561,7 @@ it.
      - moderate
      - Each channel's flops get a tap of their own on the trunk at the
        channel's foot, scheduled like the others.
-     - clock metrics of the 108 MHz top
+     - clock metrics of the 108 MHz top (run 23)
    * - T6
      - The shift simulation runs on the placed netlists, before the tree,
        so it never sees the trunk, the delay chains, the moved gates or the
@@ -585,7 +588,9 @@ it.
        TopMetal2 is made: about 1,150 um2 of metal against 1.45 um2 of gate,
        a ratio of about 790 against the limit of 200.
      - minor
-     - The layout's antenna repair puts a diode at each trunk sink.
+     - A diode stands beside each trunk sink, put there by the trunk's
+       schedule, since the antenna repair's jumpers took the trunk down to
+       Metal2 and Metal3 (run 22).
      - the routed top's antenna report, ``make antenna-strict``
    * - T9
      - A delay cell behind a partition gate driving the pin takes 1.0 ns
@@ -600,7 +605,7 @@ it.
      - minor
      - The schedule reads the balance views, the later of the rising and
        falling arcs, at the slow corner.
-     - the 108 MHz flow's clock report
+     - the 108 MHz flow's clock report (run 23)
    * - T11
      - Nothing checks that the partition gates' enable, up to 2.8 mm from
        its register, still reaches each latch within the low phase after a
@@ -608,14 +613,15 @@ it.
      - minor
      - The layout reports that path's delay at the slow corner, which must
        stay under the low phase.
-     - the flow's clock report
+     - the flow's clock report (2.11 ns in run 23)
    * - T12
      - Each moved gate brings a TopMetal2 via stack and ends the enable and
        ``test_mode`` nets beside the partitions' clock pins, where global
        routing was already short of tracks.
      - minor
      - Global-route overflow is judged against release 1.4's at each trial.
-     - ``grt-overflow`` (signoff/pending)
+     - ``grt-overflow`` (signoff/pending): one edge in each top, as
+       before (run 23)
 
 Two points were checked and hold. The trunk's load (0.40 to 0.44 pF with
 its sinks) keeps its slew at 0.175 to 0.19 ns at the slow corner with no

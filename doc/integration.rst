@@ -193,8 +193,10 @@ Clocking
 --------
 
 ``clk_video`` is the block's only clock. Its root pin is on the south edge,
-at x = 3,680 um, and drives one ``sg13g2_buf_16`` beside it. From there the
-top's tree has three kinds of branch:
+at x = 3,680 um. From release 1.5 the top's clock is distributed by a
+trunk, described under Clock trunk (release 1.5) with its insertion delays.
+Up to release 1.4 the pin drives one ``sg13g2_buf_16`` beside it, and from
+there the top's tree has three kinds of branch:
 
 * The west branch runs 3.3 mm along the south strip to the west top. Its
   leaf buffers drive the 136 clock gates of the alignment array and the
@@ -510,6 +512,83 @@ Via4 (``make gds-xor``). ``CFG_CLEAR`` outside a header gives no
 carriers (``doc/interface.rst``). Software that sent type 7 before release
 1.4 must stop doing so, or expect each such word to restart the history of
 the next sweep.
+
+Clock trunk (release 1.5)
+-------------------------
+
+From release 1.5 both grades' tops carry their clock from the pin on a
+trunk of fixed shape, and the tree builder works only below its taps
+(``doc/specification.rst``, Top clock distribution). The partitions are
+unchanged.
+
+* Two ``sg13g2_buf_16`` beside the pin drive the west and east trunk nets,
+  2 um wide on TopMetal2 along the south strip and 1.64 um on TopMetal1 up
+  into the strips, with no repeater. The root's registers hang on their
+  own tap on the pin.
+* The west trunk feeds the alignment array's tap, the west strip's tap and
+  the gates of ``u_carrier0`` and ``u_carrier1``. The east trunk feeds the
+  east strip's tap and the gates of ``u_carrier2`` and ``u_carrier3``, and
+  in the 108 MHz grade a tap at the foot of each channel for its spare
+  flops.
+* Each partition gate stands just below its partition's clock pin, with
+  one ``sg13g2_buf_8`` beside it that drives the pin.
+* Each of the 136 array gates drives one ``sg13g2_buf_8`` beside it and
+  seven ``sg13g2_buf_4`` leaves of seven registers along its stripe.
+* Delay cells ahead of the taps and between each partition gate and its
+  buffer bring every branch to one insertion delay at the slow corner.
+
+The grid closes a 3 um band of TopMetal2 beside each of its straps to
+signals, so that every TopMetal2 wire of the block keeps 5 um from them.
+
+Insertion delay from the pin: the mean arrival at the registers that
+capture ``in_*`` or launch ``out_*``, midway between early and late
+arrival, on the extracted layouts of run 23. The ECO tops differ from
+their bases by at most 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 86.4 MHz (ns)
+     - 108 MHz (ns)
+     - Release 1.4 108 MHz grade (ns)
+   * - slow
+     - 1.832
+     - 1.809
+     - 2.089
+   * - typical
+     - 1.174
+     - 1.162
+     - 1.363
+   * - fast
+     - 0.785
+     - 0.788
+     - 0.940
+
+The chip's clock to the front end and the scan converter must be balanced
+to these figures, about 0.24 ns earlier at the slow corner than for
+release 1.4. Read as the largest entry of each table, the 86.4 MHz top's
+Liberty views move against release 1.4's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Slow (ns)
+     - Fast (ns)
+   * - ``in_*`` hold
+     - 1.752 to 1.620
+     - 0.924 to 0.760
+   * - ``in_*`` setup
+     - 0.402 to 0.782
+     - 0.102 to 0.332
+   * - clock to ``out_*``
+     - 4.608 to 4.325
+     - 2.068 to 1.887
+
+The top's LEF is the same as release 1.4's but for the antenna figures of
+its pins (400 lines in the 86.4 MHz top, 451 in the grade), which follow
+the new wiring.
 
 Layout status
 -------------

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 (commit 38e9e00) with the top's clock
+distribution designed as a trunk, in both grades. The partitions are not
+touched: the DEF, netlist and SPEF of ``irf_carrier`` and
+``irf_carrier_108`` have run 20's SHA-256. Runs 21 to 23 record the
+trunk's builds, and run 24 the release run.
+
+What changed
+~~~~~~~~~~~~
+
+* Two buffers beside the clock pin drive a west and an east trunk on
+  TopMetal2 and TopMetal1 to a few taps, and the tree builder works only
+  below them (``doc/specification.rst``, Top clock distribution). The
+  partition gates stand at their partitions' pins, each with a buffer
+  that drives the pin, and each array gate drives a stripe of a driver and
+  seven leaves. A schedule pads every branch to one insertion delay.
+* The insertion delay at the port registers is 1.832, 1.174 and 0.785 ns
+  at the slow, typical and fast corners in the 86.4 MHz top, and 1.809,
+  1.162 and 0.788 ns in the 108 MHz top, about 0.24 ns earlier at the slow
+  corner than release 1.4's (``doc/integration.rst``, Clock trunk). The
+  chip's clock to the front end and the scan converter must be balanced
+  to the new figures.
+* Both ECOs are applied again by their own scripts on the new bases. The
+  sum mask's script now walks through pairs of inverters to a signal's
+  nearest copy, which the new base's timing repair put on one of its
+  paths. The history clear's script is unchanged.
+* The grid closes a 3 um TopMetal2 band beside each strap to signals
+  (TM2.bR), and a diode stands beside each trunk sink.
+* The top's LEF is release 1.4's but for its pins' antenna figures.
+* Tests: the resets run's rejection just before a reset is restored with
+  a word that is still rejected, the new run ``clear_bin0_only`` covers a
+  cleared sweep whose only valid bin is bin 0, with the model following
+  the specification there, and the mutant proofs ran on the history
+  clear's RTL.
+
 Release 1.4
 -----------
 
