@@ -283,3 +283,36 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,046, 648,327, 650,909, 154,806, 666,188, 666,188
      - ``020-release-1.4.rst``
+   * - 21
+     - 0844948 and uncommitted trunk scripts
+     - ``irf_top``, ``irf_top_108``
+     - first trunk builds: the schedule measured on global routes read the trunk 0.5 ns late; target set to 1.80 ns; trunk rule with a width on every layer and TopMetal2 bands
+     - +4.2, +1.8 (flow)
+     - 0
+     - +0.11 (flow)
+     - 1 track on 1 edge
+     - 0
+     - not recorded
+     - ``021-trunk-first-builds.rst``
+   * - 22
+     - 0844948 and uncommitted trunk scripts
+     - ``irf_top``, ``irf_top_108``
+     - schedule trials: leaf merge and sizing, trunk diodes, offsets dropped for global-route measures; both tops pass the clock metrics
+     - +4.258, +1.824 (flow)
+     - 0
+     - +0.111, +0.105 (flow)
+     - 1 track on 1 edge each
+     - 0
+     - not recorded
+     - ``022-trunk-schedule.rst``
+   * - 23
+     - a118163, 7a6adce
+     - ``irf_top``, ``irf_top_sum_mask``, ``irf_top_108``, ``irf_top_108_clear``
+     - the trunk bases and both ECOs on them; clock metrics pass on all four; insertion 1.832 / 1.174 / 0.785 and 1.809 / 1.162 / 0.788 ns
+     - +4.258, +3.769, +1.824, +1.824 (flow)
+     - 0
+     - +0.111, +0.114, +0.105, +0.105 (flow)
+     - 1 track on 1 edge each
+     - 0
+     - not recorded
+     - ``023-trunk-base.rst``

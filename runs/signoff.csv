@@ -46,19 +46,19 @@ irf_top,bench_latency_cycles,19
 irf_top,bench_sustained_end_ns,593052
 irf_top,bench_sustained_start_ns,71585
 irf_top,bench_throughput_pct,100
-irf_top,cell_area_um2,648327
+irf_top,cell_area_um2,636439
 irf_top,core_area_um2,1.12416e+07
 irf_top,die_area_um2,1.12972e+07
 irf_top,excepted_endpoints,970
 irf_top,exceptions,5
-irf_top,hold_slack_ns,0.133961
+irf_top,hold_slack_ns,0.127591
 irf_top,max_delays_ns,10
 irf_top,period_ns,11.574
-irf_top,power_mw,200.545
-irf_top,setup_slack_ns,4.33457
+irf_top,power_mw,200.044
+irf_top,setup_slack_ns,4.35921
 irf_top,synth_cells,15254
 irf_top,timed_endpoints,38232
-irf_top,wire_length_um,2.02686e+06
+irf_top,wire_length_um,2.0088e+06
 irf_top_108,bench_cycles,51254
 irf_top_108,bench_idle_end_ns,297061
 irf_top_108,bench_idle_start_ns,19261
@@ -66,19 +66,19 @@ irf_top_108,bench_latency_cycles,19
 irf_top_108,bench_sustained_end_ns,474482
 irf_top_108,bench_sustained_start_ns,57273
 irf_top_108,bench_throughput_pct,100
-irf_top_108,cell_area_um2,666188
+irf_top_108,cell_area_um2,653797
 irf_top_108,core_area_um2,1.12416e+07
 irf_top_108,die_area_um2,1.12972e+07
-irf_top_108,excepted_endpoints,1156
+irf_top_108,excepted_endpoints,1160
 irf_top_108,exceptions,5
-irf_top_108,hold_slack_ns,0.126378
+irf_top_108,hold_slack_ns,0.124315
 irf_top_108,max_delays_ns,9
 irf_top_108,period_ns,9.259
-irf_top_108,power_mw,252.814
-irf_top_108,setup_slack_ns,1.58515
+irf_top_108,power_mw,252.536
+irf_top_108,setup_slack_ns,1.56583
 irf_top_108,synth_cells,15476
-irf_top_108,timed_endpoints,38729
-irf_top_108,wire_length_um,2.15363e+06
+irf_top_108,timed_endpoints,38739
+irf_top_108,wire_length_um,2.12303e+06
 irf_top_sum_mask,bench_cycles,51254
 irf_top_sum_mask,bench_idle_end_ns,371294
 irf_top_sum_mask,bench_idle_start_ns,24074
@@ -106,16 +106,16 @@ irf_top_108_clear,bench_latency_cycles,19
 irf_top_108_clear,bench_sustained_end_ns,474482
 irf_top_108_clear,bench_sustained_start_ns,57273
 irf_top_108_clear,bench_throughput_pct,100
-irf_top_108_clear,cell_area_um2,666188
+irf_top_108_clear,cell_area_um2,653797
 irf_top_108_clear,core_area_um2,1.12416e+07
 irf_top_108_clear,die_area_um2,1.12972e+07
-irf_top_108_clear,excepted_endpoints,1156
+irf_top_108_clear,excepted_endpoints,1160
 irf_top_108_clear,exceptions,5
-irf_top_108_clear,hold_slack_ns,0.126223
+irf_top_108_clear,hold_slack_ns,0.124315
 irf_top_108_clear,max_delays_ns,9
 irf_top_108_clear,period_ns,9.259
-irf_top_108_clear,power_mw,252.816
-irf_top_108_clear,setup_slack_ns,1.58593
+irf_top_108_clear,power_mw,252.538
+irf_top_108_clear,setup_slack_ns,1.56673
 irf_top_108_clear,synth_cells,15413
-irf_top_108_clear,timed_endpoints,38737
-irf_top_108_clear,wire_length_um,2.15808e+06
+irf_top_108_clear,timed_endpoints,38747
+irf_top_108_clear,wire_length_um,2.12811e+06
