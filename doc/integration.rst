@@ -540,10 +540,11 @@ unchanged.
 The grid closes a 3 um band of TopMetal2 beside each of its straps to
 signals, so that every TopMetal2 wire of the block keeps 5 um from them.
 
-Insertion delay from the pin: the mean arrival at the registers that
-capture ``in_*`` or launch ``out_*``, midway between early and late
-arrival, on the extracted layouts of run 23. The ECO tops differ from
-their bases by at most 1 ps.
+Insertion delay from the pin: the mean arrival at the 481 registers that
+capture ``in_*`` or launch ``out_*``, each midway between its early and
+late arrival as the port budgets take it, on the extracted layouts of run
+23, one corner at a time. The ECO tops differ from their bases by at most
+1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -551,23 +552,31 @@ their bases by at most 1 ps.
    * - Corner
      - 86.4 MHz (ns)
      - 108 MHz (ns)
-     - Release 1.4 108 MHz grade (ns)
+     - Release 1.4, 108 MHz (ns)
+     - Release 1.2, 86.4 MHz (ns)
    * - slow
      - 1.832
      - 1.809
-     - 2.089
+     - 1.955
+     - 1.959
    * - typical
      - 1.174
      - 1.162
-     - 1.363
+     - 1.297
+     - 1.310
    * - fast
      - 0.785
      - 0.788
-     - 0.940
+     - 0.910
+     - 0.937
 
-The chip's clock to the front end and the scan converter must be balanced
-to these figures, about 0.24 ns earlier at the slow corner than for
-release 1.4. Read as the largest entry of each table, the 86.4 MHz top's
+The sign-off's own clock latency figure, at the slow corner, is 1.907 ns
+for the 86.4 MHz top and 1.897 ns for the 108 MHz top (release 1.2: 2.073,
+release 1.4: 2.089). It is not the midway mean of the table, which the
+earlier releases' notes did not tell apart. The chip's clock to the front
+end and the scan converter must be balanced to the table's figures, about
+0.13 to 0.15 ns earlier than for releases 1.2 and 1.4 at every corner.
+Read as the largest entry of each table, the 86.4 MHz top's
 Liberty views move against release 1.4's as follows.
 
 .. list-table::

@@ -21,10 +21,10 @@ What changed
   seven leaves. A schedule pads every branch to one insertion delay.
 * The insertion delay at the port registers is 1.832, 1.174 and 0.785 ns
   at the slow, typical and fast corners in the 86.4 MHz top, and 1.809,
-  1.162 and 0.788 ns in the 108 MHz top, about 0.24 ns earlier at the slow
-  corner than release 1.4's (``doc/integration.rst``, Clock trunk). The
-  chip's clock to the front end and the scan converter must be balanced
-  to the new figures.
+  1.162 and 0.788 ns in the 108 MHz top, 0.13 to 0.15 ns earlier than
+  releases 1.2 and 1.4 (``doc/integration.rst``, Clock trunk). The chip's
+  clock to the front end and the scan converter must be balanced to the
+  new figures.
 * Both ECOs are applied again by their own scripts on the new bases. The
   sum mask's script now walks through pairs of inverters to a signal's
   nearest copy, which the new base's timing repair put on one of its

@@ -500,9 +500,11 @@ by the tables' typical ratios (0.65 to 0.72).
      - 
 
 Each insertion figure is held to 50 ps, at every corner and in both
-grades. Release 1.4's figures were 2.089, 1.363 and 0.940 ns (108 MHz grade)
-and 2.073, 1.373 and 0.969 ns (release 1.2), so a chip that places this
-block balances its clock about 0.4 ns earlier than before.
+grades. By the same measure release 1.4's 108 MHz top gives 1.955, 1.297
+and 0.910 ns, and release 1.2's 86.4 MHz top 1.959, 1.310 and 0.937 ns, so
+a chip that places this block balances its clock about 0.15 ns earlier than
+before. The sign-off's own clock latency figure is another one, about
+0.07 to 0.09 ns above the midway mean at the slow corner.
 
 Consequences
 ^^^^^^^^^^^^

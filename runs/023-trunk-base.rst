@@ -50,7 +50,9 @@ Tree
 
 Of the 86.4 MHz top's 1,270 buffers, 1,088 are the 136 stripes', 6 are
 delay cells of the schedule and the rest the taps' trees, trunk and
-partition buffers. The sum mask's ECO adds its three leaves, each on a
+partition buffers. The plan estimated about 1,220 and 1,240; the tap trees
+kept to seven loads a buffer take more than it allowed, and the grade's 79
+spare flops and its three channel taps about 80 more than the product. The sum mask's ECO adds its three leaves, each on a
 parent of the west or east tree with a load to spare. Its worst pair at
 the slow corner is 0.0998 ns, the closest to the limit of all four:
 
@@ -104,7 +106,13 @@ each corner in a session of its own with the extracted parasitics:
      - 0.788
 
 Every figure is within 50 ps of the plan's, the grades within 23 ps of
-each other, and each ECO moves its base's by at most 1 ps. The partition
+each other, and each ECO moves its base's by at most 1 ps. By the same
+measure release 1.4's 108 MHz top gives 1.955, 1.297 and 0.910 ns and
+release 1.2's ECO top 1.959, 1.310 and 0.937 ns. The sign-off's own clock
+latency figure, at the slow corner only, is 1.907 ns (``irf_top``) and
+1.897 ns (``irf_top_108``), against 2.073 and 2.089 ns before; the late
+arrivals' mean at the port registers is 1.923 ns in ``irf_top``, so that
+figure lies between the midway and the late mean. The partition
 gates' enable, from its register's clock, reaches the farthest gate in
 2.11 ns at the slow corner (``u_carrier3``'s), inside the 5.8 ns and
 4.6 ns low phases.
@@ -131,6 +139,18 @@ netlist and SPEF have run 20's SHA-256 (6 of 6):
    8607b0d9bdc1f5b73b595c00e1cd4e83c60583400c70716ef6f3e52e4a864876  irf_carrier_108/6_final.def
    2038e8d718e8359f90ef3e1f5625245b5dfdc7acccab06a979dd058121f7e000  irf_carrier_108/6_final.v
    88d39726f6a0d27352df4e7ee969377be3348e1a3a4bab6c9854779721eb01f5  irf_carrier_108/6_final.spef
+
+Spare cells
+-----------
+
+The grade's placement takes 79 spare groups at the top, where release
+1.4's took 77: with the partition gates gone from the root, two more places
+have logic within reach. ``make check-spares`` on the routed grade:
+
+.. code-block:: none
+
+   pass spare area 12327 um2, 1.92% of 641470 um2 of standard cells
+   OPEN reach 949.0 um at most, 301 of 27392 cells beyond 100 um
 
 ECOs
 ----
