@@ -8,7 +8,11 @@ Release 1.5 is release 1.4 (commit 38e9e00) with the top's clock
 distribution designed as a trunk, in both grades. The partitions are not
 touched: the DEF, netlist and SPEF of ``irf_carrier`` and
 ``irf_carrier_108`` have run 20's SHA-256. Runs 21 to 23 record the
-trunk's builds, and run 24 the release run.
+trunk's builds, and run 24 the release run: one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 5c2e6aa gave SIGNOFF
+PASS for all six configurations, and exited 2 on one own check, the sum
+mask ECO top's skew at the slow corner (0.102 ns against 0.1 ns), which
+stands open in ``signoff/pending``.
 
 What changed
 ~~~~~~~~~~~~

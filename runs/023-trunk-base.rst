@@ -60,6 +60,10 @@ the slow corner is 0.0998 ns, the closest to the limit of all four:
 
    clock skew slow: 0.0998 ns, limit 0.1 ns, PASS
 
+That ECO top was built again after this run with 7a6adce's fix for an
+unloaded copy, which reroutes 339 nets where this run's routed 288, and its
+skew then read 0.1020 ns at the slow corner (run 24).
+
 The schedule at the tree stage, on global routes (86.4 MHz top):
 
 .. code-block:: none

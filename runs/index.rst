@@ -314,5 +314,16 @@ had them. Area is the placed standard-cell area.
      - +0.111, +0.114, +0.105, +0.105 (flow)
      - 1 track on 1 edge each
      - 0
-     - not recorded
+     - 636,438, 639,093, 653,797, 653,797
      - ``023-trunk-base.rst``
+   * - 24
+     - 5c2e6aa
+     - all six configurations
+     - release 1.5 with releases 1.2 to 1.4 (SIGNOFF PASS for all six with ``--release``; own clock metrics open on the sum mask top's slow skew, 0.102 ns)
+     - +1.744, +4.359, +3.485, +0.449, +1.566, +1.567
+     - 0
+     - +0.077, +0.128, +0.129, +0.081, +0.124, +0.124
+     - as run 23
+     - 0
+     - 148,045, 636,438, 639,093, 154,806, 653,797, 653,797
+     - ``024-release-1.5.rst``
