@@ -2,10 +2,21 @@ BLOCK ?= irf_carrier
 THREADS ?= 4
 export BLOCK THREADS
 
+# short-range derivative
+# Release 1.6 is a derivative with 2,048 bins of history in 1024x64
+# memories. DERIVATIVE=2k builds it at 86.4 MHz from its own RTL, in build
+# folders of its own (build/BLOCK_2k), and its top reads the derivative's
+# partition. Its cells are named irf_carrier_2k and irf_top_2k, so that both
+# products' views can sit in one library. The flow reads the choice from
+# IRF_DERIVATIVE.
+DERIVATIVE ?=
+export IRF_DERIVATIVE := $(DERIVATIVE)
+CELL := $(BLOCK)$(if $(DERIVATIVE),_$(DERIVATIVE))
+
 # kit
 # The views are the flow platform's copies of the kit, which sign-off reads.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM := RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM := RM_IHPSG13_1P_$(if $(DERIVATIVE),1024x64,2048x64)_c2_bm_bist
 SRAM_LEF := $(PLATFORM_DIR)/lef/$(SRAM).lef
 SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_LIB_TYP := $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -28,6 +39,7 @@ CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 # constraints read the grade from IRF_GRADE.
 GRADE ?=
 export IRF_GRADE := $(or $(GRADE),86.4)
+SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(DERIVATIVE),_$(DERIVATIVE))
 
 # blocks
 MACRO_LEF_irf_carrier := $(SRAM_LEF)
@@ -40,7 +52,7 @@ MACRO_GDS_irf_carrier := $(SRAM_GDS)
 # RTL. Synthesis takes those of the placed partition, which CI builds in
 # minutes, and the layout those of the routed one. The equivalence checker
 # refuses paths through a link, so the views go by their real path.
-PARTITION_DIR := $(shell readlink -m build/irf_carrier$(if $(GRADE),_$(GRADE)))
+PARTITION_DIR := $(shell readlink -m build/irf_carrier$(SUFFIX))
 PLACED_VIEWS_irf_top := $(addprefix $(PARTITION_DIR)/3_place,.lef _slow.lib _typ.lib _fast.lib)
 SYNTH_MACRO_LEF_irf_top := $(PARTITION_DIR)/3_place.lef
 SYNTH_MACRO_LIB_irf_top := $(PARTITION_DIR)/3_place_slow.lib
@@ -67,7 +79,7 @@ SYNTH_MACRO_LIB := $(or $(SYNTH_MACRO_LIB_$(BLOCK)),$(MACRO_LIB_SLOW))
 # it from the patched copy of the locked RTL, model and testbench, and its
 # layout from the release 1.1 routed top.
 VARIANT ?=
-DESIGN := $(BLOCK)$(if $(GRADE),_$(GRADE))$(if $(VARIANT),_$(VARIANT))
+DESIGN := $(BLOCK)$(SUFFIX)$(if $(VARIANT),_$(VARIANT))
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(DESIGN).json)
 export SDC := constraints/$(BLOCK).sdc
 
@@ -88,8 +100,16 @@ HISTORY_CLEAR_PATCHES := eco/history_clear/rtl.patch eco/history_clear/model.pat
 PATCHED_history_clear := $(HISTORY_CLEAR_COPY)/patched
 PATCHED_clear := $(PATCHED_history_clear)
 
+# The short-range derivative's RTL, model and testbench are the history
+# clear's copy, which holds both ECO functions, with the derivative's patches
+# and its memory wrapper.
+SHORT_RANGE_COPY := build/short_range
+SHORT_RANGE_PATCHES := short_range/rtl.patch short_range/model.patch short_range/tb.patch
+SHORT_RANGE_FILES := $(wildcard short_range/rtl/*.sv)
+PATCHED_short_range := $(SHORT_RANGE_COPY)/patched
+
 .PHONY: patched
-patched: $(PATCHED_sum_mask) $(PATCHED_history_clear)
+patched: $(PATCHED_sum_mask) $(PATCHED_history_clear) $(PATCHED_short_range)
 
 $(SUM_MASK_COPY)/patched.inputs: FORCE
 	$(call inputs,$(wildcard rtl/*.sv model/*.sv tb/*.sv) $(SUM_MASK_PATCHES),)
@@ -113,6 +133,18 @@ $(PATCHED_history_clear): $(HISTORY_CLEAR_COPY)/patched.inputs
 	done
 	touch $@
 
+$(SHORT_RANGE_COPY)/patched.inputs: $(PATCHED_history_clear) FORCE
+	$(call inputs,$(wildcard $(addprefix $(HISTORY_CLEAR_COPY)/,rtl/*.sv model/*.sv tb/*.sv)) $(SHORT_RANGE_PATCHES) $(SHORT_RANGE_FILES),)
+
+$(PATCHED_short_range): $(SHORT_RANGE_COPY)/patched.inputs
+	rm -rf $(addprefix $(SHORT_RANGE_COPY)/,rtl model tb)
+	cp -r $(addprefix $(HISTORY_CLEAR_COPY)/,rtl model tb) $(SHORT_RANGE_COPY)/
+	for patch in $(SHORT_RANGE_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(SHORT_RANGE_COPY) < $$patch || exit 1; \
+	done
+	cp $(SHORT_RANGE_FILES) $(SHORT_RANGE_COPY)/rtl/
+	touch $@
+
 FLOW_SCRIPTS := $(sort $(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl))
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(PLATFORM_DIR)/setRC.tcl
 SYNTH_KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(SYNTH_MACRO_LEF) $(SYNTH_MACRO_LIB) $(PLATFORM_DIR)/setRC.tcl
@@ -123,7 +155,7 @@ ifeq ($(BLOCK),irf_top)
 PARTITION_VIEWS := $(PLACED_VIEWS_irf_top) $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_TYP) $(MACRO_LIB_FAST) \
   $(MACRO_GDS) $(BALANCE_VIEWS)
 $(PARTITION_VIEWS): FORCE
-	$(MAKE) BLOCK=irf_carrier VARIANT= GRADE=$(GRADE) build/irf_carrier$(if $(GRADE),_$(GRADE))/$(notdir $@)
+	$(MAKE) BLOCK=irf_carrier VARIANT= GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) build/irf_carrier$(SUFFIX)/$(notdir $@)
 
 $(addprefix $(OUT)/,2_floorplan.inputs 3_place.inputs 3_place.func.inputs 3_place.shift.inputs): \
   $(MACRO_LEF) $(MACRO_LIB_SLOW)
@@ -157,7 +189,7 @@ define inputs
 endef
 
 $(OUT)/1_synth.inputs: $(filter $(PARTITION_VIEWS),$(SYNTH_KIT_FILES)) $(if $(VARIANT),$(PATCHED_$(VARIANT))) \
-  $(if $(GRADE),$(PATCHED_sum_mask)) FORCE
+  $(if $(GRADE),$(PATCHED_sum_mask)) $(if $(DERIVATIVE),$(PATCHED_short_range)) FORCE
 	$(call inputs,$(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(TOOL_FILES) $(SYNTH_KIT_FILES),$(SYNTH_VERSION))
 
 $(OUT)/2_floorplan.inputs: $(OUT)/1_synth.v FORCE
@@ -167,7 +199,7 @@ $(OUT)/3_place.inputs: $(OUT)/2_floorplan.odb FORCE
 	$(call inputs,$< $(SDC) $(FLOW_SCRIPTS) $(TOOL_FILES) $(KIT_FILES),$(LAYOUT_VERSION))
 
 $(OUT)/1_synth.v: $(OUT)/1_synth.inputs
-	MACRO_LEF='$(SYNTH_MACRO_LEF)' MACRO_LIB_SLOW='$(SYNTH_MACRO_LIB)' $(call synth_stage,$(OUT)/1_synth)
+	BLOCK=$(CELL) MACRO_LEF='$(SYNTH_MACRO_LEF)' MACRO_LIB_SLOW='$(SYNTH_MACRO_LIB)' $(call synth_stage,$(OUT)/1_synth)
 
 $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.inputs
 	$(call layout_stage,flow/lib/floorplan.tcl,$(OUT)/1_synth.v,$(OUT)/2_floorplan)
@@ -218,12 +250,12 @@ $(OUT)/5_3_fill.inputs: $(OUT)/5_2_route.odb FORCE
 else
 # The ECO starts from release 1.1's routed top, as its own flow builds it,
 # and stands in for fill.
-ECO_START := build/$(BLOCK)$(if $(GRADE),_$(GRADE))/6_final.odb
+ECO_START := build/$(BLOCK)$(SUFFIX)/6_final.odb
 ECO_DIR_clear := history_clear
 ECO_SCRIPT := eco/$(or $(ECO_DIR_$(VARIANT)),$(VARIANT))/eco.tcl
 
 $(ECO_START): FORCE
-	$(MAKE) BLOCK=$(BLOCK) VARIANT= GRADE=$(GRADE) $@
+	$(MAKE) BLOCK=$(BLOCK) VARIANT= GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) $@
 
 $(OUT)/5_3_fill.inputs: $(ECO_START) FORCE
 	$(call inputs,$< $(ECO_SCRIPT) $(LATE_FILES),$(LAYOUT_VERSION))
@@ -274,7 +306,7 @@ $(OUT)/6_final.gds: $(OUT)/6_final.gds.inputs
 	  --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
 	# the block's own abstracts lie beside the DEF, so only the listed LEFs are read
 	sed -i 's|<read-lef-with-def>true</read-lef-with-def>|<read-lef-with-def>false</read-lef-with-def>|' $(OUT)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT)/6_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(CELL) -rd in_def=$(OUT)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/6_final.gds.log 2>&1 \
 	  || { tail -n 20 $(OUT)/6_final.gds.log; exit 1; }
@@ -423,7 +455,7 @@ equiv-unpatched: $(OUT)/6_final.v
 # CI places the partition alone, so the top is judged on its synthesized
 # netlist, with the placed partition's views.
 EARLY_IN_irf_top := $(OUT)/1_synth.v
-EARLY_VARS_irf_top := -D views=build/irf_carrier$(if $(GRADE),_$(GRADE))/3_place
+EARLY_VARS_irf_top := -D views=build/irf_carrier$(SUFFIX)/3_place
 early: $(or $(EARLY_IN_$(BLOCK)),$(OUT)/3_place.def) $(PLACED_VIEWS_$(BLOCK))
 	signoff run signoff/$(DESIGN).toml --early $< $(EARLY_VARS_$(BLOCK))
 
@@ -840,6 +872,18 @@ CLEAR_CHECKS := GRADE=108 HIER_OUT=build/hier_108_clear HIER_TOP=$(CLEAR_TOP:.v=
   XPROP_NETLIST=$(GRADE_PARTITION)/3_place.v XPROP_DIR=build/hier_108_clear/xprop POWER_PLUSARGS=+period_ns=9.259 \
   BUS_PLAN_DOC=build/hier_108_clear/bus_plan_108.rst BUS_PLAN_TITLE="Bus plan of the 108 MHz grade as built"
 CLEAR_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics
+
+# the short-range derivative's hierarchy (release 1.6), with its own output
+# folder and bus plan
+SHORT_TOP := build/irf_top_2k
+SHORT_PARTITION := build/irf_carrier_2k
+SHORT_CHECKS := DERIVATIVE=2k HIER_OUT=build/hier_2k HIER_TOP=$(SHORT_TOP)/6_final \
+  HIER_PARTITION=$(SHORT_PARTITION)/6_final HIER_DESIGN=designs/irf_top_2k.json \
+  VIEWS_irf_top=$(SHORT_TOP) VIEWS_irf_carrier=$(SHORT_PARTITION) ANTENNA_GDS=$(SHORT_TOP)/6_final.gds \
+  ANTENNA_TOP=irf_top_2k CLOCK_METRICS_DB=$(SHORT_TOP)/6_final.odb XPROP_RTL=$(SHORT_RANGE_COPY)/rtl \
+  XPROP_NETLIST=$(SHORT_PARTITION)/3_place.v XPROP_DIR=build/hier_2k/xprop XPROP_DESIGN=designs/irf_top_2k.json \
+  BUS_PLAN_DOC=doc/bus_plan_2k.rst BUS_PLAN_TITLE="Bus plan of the short-range derivative as built"
+SHORT_OWN_CHECKS := xprop flat-timing idle-power bus-plan view-checks clock-metrics
 
 # The ECO's netlist against release 1.2's RTL must fail, with the clear's
 # registers unmatched.

@@ -2,6 +2,9 @@ set step $::env(BUS_PLAN_STEP)
 set work $::env(BUS_PLAN_DIR)
 set partitions $::env(BUS_PLAN_PARTITIONS)
 set partition_cell irf_carrier
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  append partition_cell _$::env(IRF_DERIVATIVE)
+}
 set trace_file [file join $work feedthrough.tsv]
 set other "clock, reset, scan, test"
 

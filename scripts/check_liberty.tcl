@@ -15,6 +15,10 @@ proc finish {status text} {
 
 # inputs
 set block [setting BLOCK irf_carrier]
+set cell $block
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  append cell _$::env(IRF_DERIVATIVE)
+}
 set corner [setting CORNER slow]
 set views [setting VIEWS_DIR [file join $repo build $block]]
 set sdc [setting SDC [file join $repo constraints $block.sdc]]
@@ -37,11 +41,11 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_lib $platform/lib/sg13g2_stdcell_$cell_corner.lib
 if {$block eq "irf_top"} {
-  set partition [setting PARTITION_VIEWS [file join $repo build irf_carrier]]
+  set partition [setting PARTITION_VIEWS [file join $repo build [string map {irf_top irf_carrier} $cell]]]
   set macro_lef [file join $partition 6_final.lef]
   set macro_lib [file join $partition 6_final_$corner.lib]
 } else {
-  set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
+  set sram [expr {$cell eq $block ? "RM_IHPSG13_1P_2048x64_c2_bm_bist" : "RM_IHPSG13_1P_1024x64_c2_bm_bist"}]
   set macro_lef $platform/lef/$sram.lef
   set macro_lib $platform/lib/${sram}_$sram_corner.lib
 }
@@ -72,7 +76,7 @@ proc load_block {} {
     read_def $block_def
   } else {
     read_verilog $block_netlist
-    link_design $block
+    link_design $cell
   }
   read_spef $block_spef
 
@@ -155,16 +159,16 @@ proc write_wrapper {cell_name path} {
 }
 
 proc load_model {} {
-  global tech_lef model_lef model_lib block work
+  global tech_lef model_lef model_lib cell work
   read_liberty $model_lib
-  set netlist [file join $work ${block}_wrapper.v]
-  puts "wrapper: [write_wrapper $block $netlist] ports"
+  set netlist [file join $work ${cell}_wrapper.v]
+  puts "wrapper: [write_wrapper $cell $netlist] ports"
   if {[llength [info commands read_lef]]} {
     read_lef $tech_lef
     read_lef $model_lef
   }
   read_verilog $netlist
-  link_design ${block}_wrapper
+  link_design ${cell}_wrapper
 }
 
 # figures of one session

@@ -1,5 +1,8 @@
 # targets
 set partition_cell irf_carrier
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  append partition_cell _$::env(IRF_DERIVATIVE)
+}
 set partition_names {u_carrier0 u_carrier1 u_carrier2 u_carrier3}
 set channel_limit 40.0
 set top_routing_layer TopMetal2

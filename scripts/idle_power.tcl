@@ -55,7 +55,11 @@ foreach lib $libs {
 }
 read_verilog $top_netlist
 read_verilog $partition_netlist
-link_design irf_top
+set top_cell irf_top
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  append top_cell _$::env(IRF_DERIVATIVE)
+}
+link_design $top_cell
 
 proc read_parasitics {} {
   read_spef $::top_spef

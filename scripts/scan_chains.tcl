@@ -435,7 +435,7 @@ set handle [open [file join $out_dir scan_chains.svh] w]
 puts $handle "localparam int SCAN_CHAINS = $chains;"
 puts $handle "localparam int SCAN_LENGTH \[SCAN_CHAINS\] = '{[join $lengths {, }]};"
 puts $handle "localparam bit SCAN_INVERT \[SCAN_CHAINS\] = '{[join $inverts {, }]};"
-if {$top eq "irf_top"} {
+if {[string match irf_top* $top]} {
   puts $handle "`define SCAN_TOP"
 }
 close $handle

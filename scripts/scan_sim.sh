@@ -17,15 +17,19 @@ if [ "$stitch_log" != - ] && [ ! -f "$stitch_log" ]; then
   exit 1
 fi
 mkdir -p "$out"
+# the short-range derivative's cells carry its name
+suffix=${IRF_DERIVATIVE:+_$IRF_DERIVATIVE}
 
 # chain lengths for the harness, checked against the stitch's own count
-tclsh scripts/scan_chains.tcl "$block" "$out" "$stitch_log" "$@" || exit 1
+tclsh scripts/scan_chains.tcl "$block$suffix" "$out" "$stitch_log" "$@" || exit 1
 
 {
   echo tests/scan/irf_scan_tb.sv
   for file in "$@" $SIM_MODELS; do echo "$file"; done
   echo "+incdir+$out"
   echo +define+FUNCTIONAL
+  echo "+define+IRF_TOP=irf_top$suffix"
+  echo "+define+IRF_CARRIER=irf_carrier$suffix"
 } > "$out/scan.f"
 
 start=$(date +%s)

@@ -5,12 +5,15 @@ out=$1
 netlist=${2-}
 rtl_dir=${XPROP_RTL:-rtl}
 harness=tests/xprop/irf_xprop_tb.sv
+design=${XPROP_DESIGN:-designs/irf_top.json}
+# the short-range derivative's cells carry its name
+suffix=${IRF_DERIVATIVE:+_$IRF_DERIVATIVE}
 
 mkdir -p "$out"
 
 # sources in the design's order, from its file list when there is one
-if [ -f designs/irf_top.json ]; then
-  sources=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + ["+incdir+" + i for i in d.get("inc", [])]))' designs/irf_top.json)
+if [ -f "$design" ]; then
+  sources=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + ["+incdir+" + i for i in d.get("inc", [])]))' "$design")
   sources=$(echo "$sources" | sed "s#\(^\| \)rtl/#\1$rtl_dir/#g")
 else
   sources=$(ls "$rtl_dir"/*.sv)
@@ -32,6 +35,7 @@ run() {
 # kit models from the Makefile
 for file in $harness $sources $SIM_MODELS; do echo "$file"; done > "$out/rtl.f"
 echo +define+FUNCTIONAL >> "$out/rtl.f"
+echo "+define+IRF_TOP=irf_top$suffix" >> "$out/rtl.f"
 failed=0
 run rtl "$out/rtl.f" || failed=1
 
@@ -46,12 +50,13 @@ if [ -n "$netlist" ]; then
     for file in $sources; do
       case $file in
         +*) echo "$file" ;;
-        *) grep -qE '^\s*module\s+irf_carrier\b' "$file" || echo "$file" ;;
+        *) grep -qE "^\\s*module\\s+irf_carrier$suffix\\b" "$file" || echo "$file" ;;
       esac
     done
     echo "$netlist"
     for file in $SIM_MODELS; do echo "$file"; done
     echo +define+FUNCTIONAL
+    echo "+define+IRF_TOP=irf_top$suffix"
   } > "$out/gates.f"
   run gates "$out/gates.f" || failed=1
 else

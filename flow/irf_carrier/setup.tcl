@@ -56,9 +56,11 @@ if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
 }
 
 # spare cells
-# The 108 MHz grade carries spare groups for metal-only fixes (spares.tcl).
-# Two ties share each group's thirteen inputs, since a tie may drive eight.
-if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
+# The 108 MHz grade and the short-range derivative carry spare groups for
+# metal-only fixes (spares.tcl). Two ties share each group's thirteen
+# inputs, since a tie may drive eight.
+if {([info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108")
+    || ([info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne "")} {
   set spare_masters {
     flop sg13g2_sdfrbpq_1 tie0 sg13g2_tielo tie1 sg13g2_tielo
     mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd1_1
@@ -72,4 +74,9 @@ if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
   set spare_reach 100.0
   # the band runs under the gap between the SRAMs
   set spare_join across
+}
+
+# The short-range derivative changes only what its own file sets.
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] setup_$::env(IRF_DERIVATIVE).tcl]
 }

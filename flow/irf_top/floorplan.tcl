@@ -300,9 +300,13 @@ for {set group 0} {$group < $array_groups} {incr group} {
     lappend stripe_order [format $array_row_gate [expr {$group * $array_group_rows + $row}]]
   }
 }
+# A die too short for one stack takes the stripes in columns of equal
+# height, west to east in row order.
 set array_x0 [expr {round($array_west / $site_width) * $site_width}]
 set array_x1 [expr {round(($west - $array_east) / $site_width) * $site_width}]
 set array_y0 [expr {round($array_south / $row_height) * $row_height}]
+set column_stripes [expr {int(ceil([llength $stripe_order] / double($array_columns)))}]
+set column_width [expr {round(($array_x1 - $array_x0 - ($array_columns - 1) * $array_column_gap) / $array_columns / $site_width) * $site_width}]
 set stripe 0
 foreach gate_name $stripe_order {
   set gate [$block findInst $gate_name]
@@ -310,17 +314,21 @@ foreach gate_name $stripe_order {
     error "no clock gate $gate_name"
   }
   set members [gated_members $gate]
-  set pair [expr {$stripe / 2}]
-  set y0 [expr {$array_y0 + ($pair * (2 * $array_stripe_rows + 1) + ($stripe % 2) * $array_stripe_rows) * $row_height}]
+  set column [expr {$stripe / $column_stripes}]
+  set place [expr {$stripe % $column_stripes}]
+  set pair [expr {$place / 2}]
+  set x0 [expr {$array_columns == 1 ? $array_x0 : $array_x0 + $column * ($column_width + $array_column_gap)}]
+  set x1 [expr {$array_columns == 1 ? $array_x1 : $x0 + $column_width}]
+  set y0 [expr {$array_y0 + ($pair * (2 * $array_stripe_rows + 1) + ($place % 2) * $array_stripe_rows) * $row_height}]
   set y1 [expr {$y0 + $array_stripe_rows * $row_height}]
   set name [format array_%03d $stripe]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[micron_box $array_x0 $y0 $array_x1 $y1]
+  odb::dbBox_create $region {*}[micron_box $x0 $y0 $x1 $y1]
   set group [odb::dbGroup_create $region $name]
   foreach member $members {
     $group addInst $member
   }
   incr stripe
 }
-puts "alignment array: $stripe stripes from y $array_y0 to [format %.2f $y1]"
+puts "alignment array: $stripe stripes in $array_columns columns from y $array_y0 to [format %.2f [expr {$array_y0 + (($column_stripes + 1) / 2 * (2 * $array_stripe_rows + 1) - 1) * $row_height}]]"

@@ -23,7 +23,7 @@ set spread_inflation 3
 set route_diode sg13g2_antennanp
 set route_diode_pin A
 set route_antenna_margin 10
-set route_block_diodes irf_carrier
+set route_block_diodes $partition_cell
 set route_block_diode_offset 12.0
 
 # hold on the extracted routed wires

@@ -25,6 +25,8 @@ set array_stripe_rows 2
 set array_west 15.0
 set array_east 40.0
 set array_south 120.0
+set array_columns 1
+set array_column_gap 0.0
 
 # pins
 set west_layer Metal3
@@ -79,9 +81,11 @@ set region_join_cells {clkbuf_* input* output* block_diode_* port_diode_* trunk_
 set region_gate_cells {sg13g2_*lgcp_*}
 
 # spare cells
-# The 108 MHz grade carries spare groups for metal-only fixes (spares.tcl).
-# Two ties share each group's thirteen inputs, since a tie may drive eight.
-if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
+# The 108 MHz grade and the short-range derivative carry spare groups for
+# metal-only fixes (spares.tcl). Two ties share each group's thirteen
+# inputs, since a tie may drive eight.
+if {([info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108")
+    || ([info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne "")} {
   set spare_masters {
     flop sg13g2_sdfrbpq_1 tie0 sg13g2_tielo tie1 sg13g2_tielo
     mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 delay sg13g2_dlygate4sd1_1
@@ -97,4 +101,9 @@ if {[info exists ::env(IRF_GRADE)] && $::env(IRF_GRADE) eq "108"} {
   # The root's gap in the south strip is one group wide.
   set spare_sparse_below 100.0
   set spare_sparse_pitch 400.0
+}
+
+# The short-range derivative changes only what its own file sets.
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] setup_$::env(IRF_DERIVATIVE).tcl]
 }

@@ -1,5 +1,11 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 set block_name $::env(BLOCK)
+# The short-range derivative's cells carry its name (irf_carrier_2k,
+# irf_top_2k) and take the flow of the level that they derive from.
+set cell_name $block_name
+if {[info exists ::env(IRF_DERIVATIVE)] && $::env(IRF_DERIVATIVE) ne ""} {
+  append cell_name _$::env(IRF_DERIVATIVE)
+}
 set_thread_count $::env(THREADS)
 source [file join $flow_dir $block_name setup.tcl]
 source [file join $flow_dir lib regions.tcl]

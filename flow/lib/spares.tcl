@@ -168,6 +168,9 @@ foreach region $regions {
     set tiles [region_tiles $extent [expr {$spare_reach * $dbu}] [llength [region_layout $extent]]]
   }
   lassign $tiles n m
+  if {[info exists spare_region_groups] && $n * $m > $spare_region_groups} {
+    set n [expr {max(1, $spare_region_groups / $m)}]
+  }
   set tile_width [expr {($x1 - $x0) / double($n)}]
   set tile_height [expr {($y1 - $y0) / double($m)}]
   for {set i 0} {$i < $n} {incr i} {
@@ -199,7 +202,8 @@ foreach region $regions {
 
 # groups
 # The site moves a group width at a time, east then west, off fixed cells
-# and blockages.
+# and blockages, and where a narrow region leaves no room across, a group
+# height at a time north and south.
 set index 0
 set placed {}
 foreach site $sites {
@@ -207,43 +211,55 @@ foreach site $sites {
   lassign $extent x0 y0 x1 y1
   set layout [region_layout $extent]
   set group_width [layout_width $layout]
-  set bottom [expr {round([snap_middle $extent $sy [llength $layout]] - [llength $layout] * $row_height / 2.0)}]
+  set middle_bottom [expr {round([snap_middle $extent $sy [llength $layout]] - [llength $layout] * $row_height / 2.0)}]
   set origin [expr {$x0 + round(($sx - $group_width / 2.0 - $x0) / double($site_width)) * $site_width}]
   set found 0
-  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-    set gx [expr {$origin + $step * ($group_width + 2 * $site_width)}]
-    set row [row_at $gx $bottom]
-    if {$row ne "NULL"} {
-      set rx [lindex [$row getOrigin] 0]
-      set gx [expr {$rx + round(($gx - $rx) / double($site_width)) * $site_width}]
-    }
-    set box [list $gx $bottom [expr {$gx + $group_width}] [expr {$bottom + [llength $layout] * $row_height}]]
-    if {$gx < $x0 || $gx + $group_width > $x1} {
+  foreach lift {0 1 -1 2 -2 3 -3} {
+    set bottom [expr {$middle_bottom + $lift * round(([llength $layout] + 1) * $row_height)}]
+    if {$bottom < $y0 || $bottom + round([llength $layout] * $row_height) > $y1} {
       continue
     }
-    set rows_there 1
-    for {set k 0} {$k < [llength $layout]} {incr k} {
-      if {[row_at $gx [expr {$bottom + $k * $row_height}]] eq "NULL"} {
-        set rows_there 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set gx [expr {$origin + $step * ($group_width + 2 * $site_width)}]
+      set row [row_at $gx $bottom]
+      if {$row ne "NULL"} {
+        set rx [lindex [$row getOrigin] 0]
+        set gx [expr {$rx + round(($gx - $rx) / double($site_width)) * $site_width}]
       }
-    }
-    if {!$rows_there} {
-      continue
-    }
-    set clear 1
-    foreach other [concat $fixed $placed] {
-      if {[spare_overlap $box $other]} {
-        set clear 0
+      set box [list $gx $bottom [expr {$gx + $group_width}] [expr {$bottom + [llength $layout] * $row_height}]]
+      if {$gx < $x0 || $gx + $group_width > $x1} {
+        continue
+      }
+      set rows_there 1
+      for {set k 0} {$k < [llength $layout]} {incr k} {
+        if {[row_at $gx [expr {$bottom + $k * $row_height}]] eq "NULL"} {
+          set rows_there 0
+        }
+      }
+      if {!$rows_there} {
+        continue
+      }
+      set clear 1
+      foreach other [concat $fixed $placed] {
+        if {[spare_overlap $box $other]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set found 1
         break
       }
     }
-    if {$clear} {
-      set found 1
+    if {$found} {
       break
     }
   }
   if {$found && $step != 0} {
     puts [format "spares: group %d moved %.2f um off its site" $index [expr {$step * ($group_width + 2 * $site_width) / double($dbu)}]]
+  }
+  if {$found && $lift != 0} {
+    puts [format "spares: group %d moved %.2f um north of its site" $index [expr {($bottom - $middle_bottom) / double($dbu)}]]
   }
   if {!$found} {
     error "spares: no room for a group near ([expr {$sx / double($dbu)}], [expr {$sy / double($dbu)}])"

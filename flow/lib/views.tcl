@@ -9,7 +9,7 @@ if {$::clock_tree_built} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${block_name}_$corners -cell_name $block_name $::env(STAGE_OUT).lib
+write_timing_model -library_name ${cell_name}_$corners -cell_name $cell_name $::env(STAGE_OUT).lib
 
 # balance view
 # The top's tree builder lines a partition's clock pin up by the latest
@@ -29,6 +29,6 @@ if {[info exists clock_balance_cells] && $::clock_tree_built} {
       -to [get_pins -of_objects $cell -filter "direction == output"] 0
   }
   set balance [file join [file dirname $::env(STAGE_OUT)] [string map {6_final_ 6_final_balance_} [file tail $::env(STAGE_OUT)]]]
-  write_timing_model -library_name ${block_name}_balance_$corners -cell_name $block_name $balance.lib
+  write_timing_model -library_name ${cell_name}_balance_$corners -cell_name $cell_name $balance.lib
 }
 

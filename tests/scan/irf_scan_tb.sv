@@ -1,3 +1,10 @@
+`ifndef IRF_TOP
+`define IRF_TOP irf_top
+`endif
+`ifndef IRF_CARRIER
+`define IRF_CARRIER irf_carrier
+`endif
+
 module irf_scan_tb;
 
   timeunit 1ns;
@@ -30,7 +37,7 @@ module irf_scan_tb;
 
   // functional inputs held low
 `ifdef SCAN_TOP
-  irf_top dut (
+  `IRF_TOP dut (
     .clk_video   (clk_video),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
@@ -47,7 +54,7 @@ module irf_scan_tb;
     .out_error   ()
   );
 `else
-  irf_carrier dut (
+  `IRF_CARRIER dut (
     .clk_video         (clk_video),
     .rst_n             (rst_n),
     .test_mode         (test_mode),

@@ -1,3 +1,7 @@
+`ifndef IRF_TOP
+`define IRF_TOP irf_top
+`endif
+
 module irf_xprop_tb;
 
   timeunit 1ns;
@@ -28,7 +32,7 @@ module irf_xprop_tb;
   logic        out_ready;
   logic        out_error;
 
-  irf_top dut (
+  `IRF_TOP dut (
     .clk_video   (clk_video),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
