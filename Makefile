@@ -436,11 +436,12 @@ check-spares-bad: build/irf_carrier_108/3_place.def
 	@grep -q '^FAIL reach' $(CASES_DIR)/spares_moved.log || { echo "check-spares-bad: failed, but not on reach"; exit 1; }
 	@echo "check-spares-bad: $$(grep -m 1 '^FAIL reach' $(CASES_DIR)/spares_moved.log)"
 
+# The checker takes the level's cell name from BLOCK.
 equiv: $(OUT)/3_place.odb
-	$(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
+	BLOCK=$(CELL) $(call equiv_check,$(OUT)/3_place.v,$(OUT)/1_synth.stages,$(OUT)/equiv)
 
 equiv-final: $(OUT)/6_final.v
-	$(call equiv_check,$(OUT)/6_final.v,$(OUT)/1_synth.stages,$(OUT)/equiv_final)
+	BLOCK=$(CELL) $(call equiv_check,$(OUT)/6_final.v,$(OUT)/1_synth.stages,$(OUT)/equiv_final)
 
 # The ECO's netlist against the RTL of release 1.1 must fail, with the mask
 # registers unmatched.
@@ -939,7 +940,7 @@ gds-xor-bad:
 	@grep -q 'gds-xor: FAIL' $(CASES_DIR)/gds_xor.log || { tail -n 5 $(CASES_DIR)/gds_xor.log; exit 1; }
 	@echo "gds-xor-bad: $$(grep -m 1 'gds-xor: FAIL' $(CASES_DIR)/gds_xor.log | cut -c1-160)"
 
-.PHONY: signoff own-checks own-checks-108 own-checks-108-clear
+.PHONY: signoff own-checks own-checks-108 own-checks-108-clear own-checks-2k
 signoff:
 	$(MAKE) BLOCK=irf_carrier views routed-picture
 	$(MAKE) BLOCK=irf_top views routed-picture
@@ -947,6 +948,8 @@ signoff:
 	$(MAKE) BLOCK=irf_carrier GRADE=108 views routed-picture
 	$(MAKE) BLOCK=irf_top GRADE=108 views routed-picture
 	$(MAKE) BLOCK=irf_top GRADE=108 VARIANT=clear patched synth views routed-picture
+	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k patched views routed-picture
+	$(MAKE) BLOCK=irf_top DERIVATIVE=2k views routed-picture
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) antenna-strict $(ECO_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict.log 2>&1 & \
 	antenna=$$!; \
@@ -954,9 +957,19 @@ signoff:
 	antenna_grade=$$!; \
 	signoff run signoff/irf_carrier_108.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_carrier_108.log 2>&1 & \
 	partition_grade=$$!; \
+	signoff run signoff/irf_carrier_2k.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_carrier_2k.log 2>&1 & \
+	partition_short=$$!; \
 	signoff run signoff/irf_carrier.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$partition_grade || status=1; \
 	cat $(SIGNOFF_LOGS)/irf_carrier_108.log; \
+	wait $$partition_short || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_carrier_2k.log; \
+	$(MAKE) antenna-strict $(SHORT_CHECKS) SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) > $(SIGNOFF_LOGS)/antenna-strict-2k.log 2>&1 & \
+	antenna_short=$$!; \
+	signoff run signoff/irf_top_2k.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top_2k.log 2>&1 & \
+	top_short=$$!; \
+	$(MAKE) own-checks-2k > $(SIGNOFF_LOGS)/own-checks-2k.log 2>&1 & \
+	own_short=$$!; \
 	signoff run signoff/irf_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top.log 2>&1 & \
 	top=$$!; \
 	signoff run signoff/irf_top_108.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/irf_top_108.log 2>&1 & \
@@ -980,14 +993,23 @@ signoff:
 	cat $(SIGNOFF_LOGS)/antenna-strict.log; \
 	wait $$antenna_grade || status=1; \
 	cat $(SIGNOFF_LOGS)/antenna-strict-108.log; \
+	wait $$top_short || status=1; \
+	cat $(SIGNOFF_LOGS)/irf_top_2k.log; \
+	wait $$own_short || status=1; \
+	cat $(SIGNOFF_LOGS)/own-checks-2k.log; \
+	wait $$antenna_short || status=1; \
+	cat $(SIGNOFF_LOGS)/antenna-strict-2k.log; \
 	exit $$status
 
-# the own checks of release 1.2's hierarchy
+# the own checks of release 1.2's hierarchy; the shift simulation runs on
+# the routed netlists of both tops, with their trees
 own-checks:
 	@status=0; \
 	$(MAKE) BLOCK=irf_carrier check-floorplan CHECK_DEF=build/irf_carrier/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_top check-floorplan CHECK_DEF=$(ECO_TOP)/6_final.def || status=1; \
 	$(MAKE) BLOCK=irf_carrier scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_carrier)" || status=1; \
+	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="build/irf_top/6_final.v build/irf_carrier/6_final.v" \
+	  SCAN_STITCH_LOG=build/irf_top/3_place.log || status=1; \
 	$(MAKE) BLOCK=irf_top scan-sim SCAN_NETLIST="$(FINAL_SCAN_irf_top)" SCAN_STITCH_LOG=$(ECO_TOP)/5_3_fill.log || status=1; \
 	$(MAKE) BLOCK=irf_top VARIANT=sum_mask equiv-final equiv-unpatched || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -1028,4 +1050,20 @@ own-checks-108-clear:
 	done; \
 	$(MAKE) bus-plan-compare || status=1; \
 	cmp $(GRADE_TOP)/6_final.lef $(CLEAR_TOP:.v=.lef) && echo "lef: the ECO's LEF equals the base's" || status=1; \
+	exit $$status
+
+# the own checks of the short-range derivative's hierarchy
+own-checks-2k:
+	@status=0; \
+	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k check-floorplan CHECK_DEF=$(SHORT_PARTITION)/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_top DERIVATIVE=2k check-floorplan CHECK_DEF=$(SHORT_TOP)/6_final.def || status=1; \
+	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k scan-sim SCAN_NETLIST="$(SHORT_PARTITION)/6_final.v" || status=1; \
+	$(MAKE) BLOCK=irf_top DERIVATIVE=2k scan-sim SCAN_NETLIST="$(SHORT_TOP)/6_final.v $(SHORT_PARTITION)/6_final.v" || status=1; \
+	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k equiv-final || status=1; \
+	$(MAKE) BLOCK=irf_top DERIVATIVE=2k equiv-final || status=1; \
+	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k check-spares SPARE_LAYOUT=$(SHORT_PARTITION)/6_final.odb || status=1; \
+	$(MAKE) BLOCK=irf_top DERIVATIVE=2k check-spares SPARE_LAYOUT=$(SHORT_TOP)/6_final.odb || status=1; \
+	for check in $(SHORT_OWN_CHECKS); do \
+	  $(MAKE) $$check $(SHORT_CHECKS) || status=1; \
+	done; \
 	exit $$status
