@@ -162,6 +162,7 @@ $(addprefix $(OUT)/,2_floorplan.inputs 3_place.inputs 3_place.func.inputs 3_plac
 $(addprefix $(OUT)/,4_cts.inputs 5_1_grt.inputs 5_2_route.inputs 5_3_fill.inputs 6_final.inputs): \
   $(MACRO_LEF) $(MACRO_LIB_SLOW) $(MACRO_LIB_FAST)
 $(OUT)/6_final.gds.inputs: $(MACRO_LEF) $(MACRO_GDS)
+$(OUT)/6_final_typ.inputs: $(MACRO_LIB_TYP)
 endif
 
 .PHONY: all synth floorplan place timing picture check-floorplan equiv early ci-place clean FORCE

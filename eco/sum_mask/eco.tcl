@@ -242,9 +242,11 @@ proc join_load {inst pin net} {
 # Each group of new registers gets a leaf of its own, on the spare load of
 # the parent of its reference register's leaf. Loads added to the existing
 # leaves made those leaves up to 70 ps later and moved their registers away
-# from the registers that they exchange data with. The new registers land up
-# to 200 um apart, and a copy of the leaf buffer (sg13g2_buf_8) left the
-# fast corner's skew at 0.101 ns where sg13g2_buf_16 gave 0.099 ns.
+# from the registers that they exchange data with.
+# The new leaf is a copy of its reference leaf's buffer, so that the parent
+# carries no more than another sibling. On release 1.5's tree the east
+# parent is a sg13g2_buf_4, and a sg13g2_buf_16 leaf (16 fF of input) made
+# its sibling leaves 34 ps later at the slow corner.
 proc new_leaf {name near} {
   set leaf [pin_net $near CLK]
   set leaf_buffer [[driver_of $leaf] getInst]
@@ -254,8 +256,9 @@ proc new_leaf {name near} {
   }
   set net [new_net "clknet_eco_$name"]
   $net setSigType [$leaf getSigType]
-  new_cell sg13g2_buf_16 "clkbuf_eco_$name" $leaf_buffer [list A $parent X $net]
-  puts "eco: leaf clknet_eco_$name beside [$leaf getName], from [$parent getName]"
+  set master [[$leaf_buffer getMaster] getName]
+  new_cell $master "clkbuf_eco_$name" $leaf_buffer [list A $parent X $net]
+  puts "eco: leaf clknet_eco_$name ($master) beside [$leaf getName], from [$parent getName]"
   return $net
 }
 
