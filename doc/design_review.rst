@@ -572,7 +572,9 @@ it.
        chains' order only. A simulation of the routed netlists with delays
        was not added.
      - sign-off ``slack`` in shift mode (listed as a limit of the
-       simulation)
+       simulation). From release 1.6 the shift simulation runs without
+       delays on the routed netlists of all five tops, with their trees
+       (``make own-checks``, ``own-checks-108`` and ``own-checks-2k``)
    * - T7
      - Nothing kept other nets off TopMetal2 in the south strip, where they
        would keep only 2 um from the 12 um straps, and the sign-off's
@@ -628,3 +630,122 @@ its sinks) keeps its slew at 0.175 to 0.19 ns at the slow corner with no
 repeater. The corridors that the straps leave in the south strip are
 given in the specification. The history clear adds no clock load, since its spare
 flops are in the base, and its ECO route gives the top metals no capacity.
+
+Short-range derivative (release 1.6)
+------------------------------------
+
+The specification's section Short-range derivative was reviewed from the
+requirements and the section by one reader who wrote none of it. The
+reading came after the first builds of both levels (run 25), not before
+the first floorplan script, so the first layouts were at hand: it took its
+figures from the section, the derivative's RTL patch, the kit's 1024x64
+and 2048x64 views and those layouts, and ran the derivative's bench, its
+clock metrics and flat timing. Rows D1 to D9 give what it found and how
+release 1.6 answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Every bench run fails with ``out_ready did not rise`` at cycle
+       1,038. The RTL patch halves the partitions' initialization to 1,024
+       cycles, but the standby timer still counts 2,056 cycles before it
+       raises ``ready``, so ``out_ready`` comes at 2,058 and not at 1,034.
+     - serious
+     - The RTL patch sets the timer's count to 1,032 cycles, which keeps
+       the product's 8 cycles after the partitions' initialization.
+     - the ready check of every bench run (15 of 15 pass, run 26)
+   * - D2
+     - With D1 fixed, 5 of the 12 release runs still fail (workload, early,
+       standby, both random seeds, resets) on their own plans. They
+       plan 4,096-bin sweeps, which the derivative rejects, and no run
+       covers 2,048 bins, 2,048 then 512 with no gap, or headers of 2,050
+       and 4,096.
+     - serious
+     - The testbench patch scales the full-length sweeps and the random
+       lengths to 2,048 and adds ``short_back_to_back``, ``short_header``
+       and ``short_last_bin`` (doc/verification.rst).
+     - the derivative's bench and extra bench (run 26)
+   * - D3
+     - The derivative's design files gave ``clk_video`` 9.259 ns, the 108
+       MHz grade's period, so the bench and the sign-off's power ran at
+       the wrong clock and the sign-off's SDC check failed the target.
+     - serious
+     - Both design files give 11.574 ns.
+     - sign-off ``sdc`` and ``bench`` (run 26)
+   * - D4
+     - The band is a row taller than the grade's and its middle falls on a
+       row edge, so the reach rule asks 20 spare groups, 3,121 um2 or 2.1%
+       of the partition's cells, over the 2% limit.
+     - minor
+     - The partition's band is held to 18 groups (1.89%). Its farthest
+       cell is 99.7 um from a group.
+     - ``check-spares`` on the routed partition (run 26)
+   * - D5
+     - The section named the long die crossings as the top's worst paths.
+       In the first routed top the worst setup path at the slow corner is
+       a read port's row select into its sample register, +3.42 ns, whose
+       OR tree drives both columns of the array with a 0.84 ns slew.
+     - minor
+     - The section says so. The margin is about 30% of the period, so the
+       selects are not buffered per column.
+     - sign-off ``slack`` at the slow corner
+   * - D6
+     - The buffer estimate's terms did not follow from their sources: a
+       merge count of 12 that neither build gave, and three channel trees
+       for four channel sinks.
+     - minor
+     - The terms are the grade's counts from run 23, and the section
+       quotes the measured figure.
+     - ``clock-metrics`` (1,343 buffers, run 26)
+   * - D7
+     - Citations and figures: the product partition's cell area is run 2's,
+       not run 5's, the column width from the script's rounding is
+       695.04 um, not 694.56 um, and the partition's settings said 52% on
+       the placed partition where the sizing is for the routed one.
+     - minor
+     - Corrected in the section and in ``flow/irf_carrier/setup_2k.tcl``.
+     - reading
+   * - D8
+     - The interface page gave only the product's sweep lengths and ready
+       delay, and said ``CFG_CLEAR`` is rejected at 86.4 MHz.
+     - minor
+     - doc/interface.rst has a section Short-range derivative with the
+       figures that differ.
+     - reading
+   * - D9
+     - The section said nothing of idle power or IR drop at the new height.
+     - minor
+     - Both have a paragraph. Idle power was estimated at about 12% of the
+       sustained run, and IR drop at about 0.14% at the top.
+     - ``idle-power`` (13.4%, run 26) and the sign-off's ``ir``
+
+The idle figure came out above the estimate, since the 82 spare flops of
+the top and the 18 of each partition are clocked in every cycle, as in the
+108 MHz grade (13.7%).
+
+These cases were worked through and hold. A 2,048-bin sweep followed by a
+512-bin one with no gap keeps bins 0 to 511 fresh, and the next 2,048-bin
+sweep finds bins 512 to 2,047 stale by both limit and tag. The write-back
+of bin 2,047 (bank 1, address 1,023) lands while bin 2 of the next sweep
+reads bank 0. After a one-beat gap the write-backs of bins 2,046 and 2,047
+meet the reads of bins 0 and 1 and wait one cycle in the holding entry,
+whose 10-bit address carries 1,023. A trigger after 2,047 bins drops bin
+2,046. The 13-bit length register holds 4,096 as 0x1000, which is
+rejected, as are 2,050 and 0, and no value wraps to a legal length. The
+11-bit index and the freshness compare do not wrap at 2,047. The band's
+Metal5 and Metal3 pins lie 27.51 um into the band, as in the product, and
+the south pins lie in the gap between the macros. The partition view's
+clock path is within 11 ps of the product's, and the routed top's port
+registers see 1.838 ns and 0.793 ns at the slow and fast corners. Flat
+hold across each boundary is at least +0.145 ns at the fast corner
+(run 26). The enable path to the farthest partition gate is 2.89 ns at
+the slow corner, inside the 5.79 ns low phase, and both trunks stay under
+the 6 mm that one buffer drives.
+

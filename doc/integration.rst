@@ -599,6 +599,79 @@ The top's LEF is the same as release 1.4's but for the antenna figures of
 its pins (400 lines in the 86.4 MHz top, 451 in the grade), which follow
 the new wiring.
 
+Short-range derivative (release 1.6)
+------------------------------------
+
+``irf_top_2k`` and ``irf_carrier_2k`` are the short-range derivative, with
+2,048 bins of history in 1024x64 memories (``doc/specification.rst``,
+Short-range derivative). ``make views BLOCK=irf_carrier DERIVATIVE=2k`` and
+``make views BLOCK=irf_top DERIVATIVE=2k`` build their views in
+``build/irf_carrier_2k`` and ``build/irf_top_2k``, with the same files as
+the product's. Every view names its cell ``irf_top_2k`` or
+``irf_carrier_2k``, so the views of both products can share one library.
+The top's GDS holds the derivative's partition as ``irf_carrier_2k`` and
+its sixteen macros as ``RM_IHPSG13_1P_1024x64_c2_bm_bist``.
+
+The ports, modes, clocks and port budgets are the product's. The figures
+that differ are in ``doc/interface.rst``, Short-range derivative: sweeps
+of 512 to 2,048 bins, ``out_ready`` 1,034 cycles after the reset's release,
+and ``CFG_CLEAR`` accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``irf_top``
+     - ``irf_top_2k``
+   * - die
+     - 7,361.28 um by 1,534.68 um
+     - 8,076.00 um by 956.34 um
+   * - partition
+     - 1,605.12 um by 1,455.30 um
+     - 1,605.12 um by 876.96 um
+   * - ``in_data[63:0]``, ``in_valid``, west, Metal3
+     - y = 686.07 to 927.99
+     - y = 397.11 to 639.03
+   * - ``out_*``, east, Metal3
+     - y = 538.65 to 1,075.41
+     - y = 249.69 to 786.45
+   * - ``clk_video``, ``rst_n``, ``test_mode``, ``scan_en``, south, Metal4
+     - x = 3,678.00 to 3,686.64
+     - x = 4,035.12 to 4,043.76
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``, south, Metal4
+     - x = 365.04 to 6,470.64
+     - x = 722.64 to 7,185.36
+   * - ``VDD``, ``VSS`` straps on TopMetal2, 12 um at an 80 um pitch
+     - 19 each
+     - 12 each
+
+Insertion delay from the pin, by the measure of Clock trunk (release 1.5)
+above, on the extracted layout of run 26:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``irf_top_2k`` (ns)
+     - target (ns)
+     - ``irf_top`` (ns)
+   * - slow
+     - 1.838
+     - 1.80
+     - 1.832
+   * - typical
+     - 1.147
+     - 1.15
+     - 1.174
+   * - fast
+     - 0.793
+     - 0.77
+     - 0.785
+
+The bus plan as built is ``doc/bus_plan_2k.rst``. The crossings are the
+product's, each one cycle a hop, with the band's pins 27.51 um into the
+band as in the product.
+
 Layout status
 -------------
 

@@ -381,3 +381,35 @@ crossbar (slot k carries carrier k), ties lane slot 3 of ``u_carrier1`` to
 ``u_carrier3`` and the result slots of ``u_carrier0`` to zero, and takes
 the four results from ``res_out_*`` of ``u_carrier3`` (slot k carries
 carrier 3 - k).
+
+Short-range derivative
+----------------------
+
+``irf_top_2k`` and ``irf_carrier_2k`` (release 1.6) have the ports, packets
+and timing of the 86.4 MHz product and the function of release 1.5 with
+both of its ECOs. Only the figures below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product
+     - Short-range derivative
+   * - sweep length N
+     - even, 512 to 4,096
+     - even, 512 to 2,048
+   * - ``out_ready`` after the reset's release
+     - 2,058 cycles
+     - 1,034 cycles
+   * - ``CFG_CONTROL`` bits 4 to 1, the sum mask
+     - release 1.2 on
+     - accepted
+   * - ``CFG_CLEAR`` (type 7)
+     - rejected in the 86.4 MHz grade
+     - accepted, as in the 108 MHz grade from release 1.4
+
+A header asking for more than 2,048 bins is a bad length: it is rejected
+with one ``out_error`` pulse at its sixth word, it starts no sweep, the
+sweep in progress continues, and a pending history clear stays pending.
+Beats are decoded from ``out_ready`` on, 1,032 cycles after the top's own
+release of reset.

@@ -491,16 +491,19 @@ by the tables' typical ratios (0.65 to 0.72).
      - 
      - 
    * - clock buffers, 86.4 MHz top
-     - about 1,220
+     - about 1,270
      - 
      - 
    * - clock buffers, 108 MHz top
-     - about 1,240
+     - about 1,350
      - 
      - 
 
-Each insertion figure is held to 50 ps, at every corner and in both
-grades. By the same measure release 1.4's 108 MHz top gives 1.955, 1.297
+The buffer figures were first planned at about 1,220 and 1,240, which
+left out the builder's trees below the taps at fanout 7, the grade's spare
+flops and its channel taps. They are counted again from run 23's trees in
+Short-range derivative, Clock. Each insertion figure is held to 50 ps, at
+every corner and in both grades. By the same measure release 1.4's 108 MHz top gives 1.955, 1.297
 and 0.910 ns, and release 1.2's 86.4 MHz top 1.959, 1.310 and 0.937 ns, so
 a chip that places this block balances its clock about 0.15 ns earlier than
 before. The sign-off's own clock latency figure is another one, about
@@ -512,9 +515,11 @@ Consequences
 * Scan shift runs at 25 MHz through the same tree, with every gate
   transparent under ``test_mode``. No chain crosses a partition boundary,
   and the top's registers are held within 0.1 ns of each other. The
-  sign-off times shift on the routed layout. The shift simulation runs on
-  the placed netlists, without the tree, so it checks the chains' order and
-  not their timing.
+  sign-off times shift on the routed layout. From release 1.6 the shift
+  simulation runs on the routed netlists of every top, the base tops
+  included, with the tree's buffers and gates in them. It runs without
+  delays, so it checks the chains' order through the tree, and their
+  timing rests on the sign-off's shift mode.
 * ``test_mode`` and the partition gates' enable reach the gates over the
   south strip and get repeaters from the layout's repair.
 * Release 1.2's sum mask adds three leaf buffers, each on a spare load of
@@ -1151,3 +1156,276 @@ out. The partition outline (1,605.12 x 1,455.30 um) and the die
 (7,361.28 x 1,534.68 um) were fixed with it, and the sign-off limits hold
 each level's die area to them. A later change to the RTL needs a reason from a report, a review or a failing test,
 and is made as an ECO on the frozen layout.
+
+Short-range derivative
+----------------------
+
+Release 1.6 is a derivative for harbour and coastal sets, which never use
+range scales above 2,048 bins. It keeps the link, the header and packets,
+the pipeline, the latency and the throughput of release 1.5, with both of
+its ECO functions, the sum mask and the history clear, in its RTL. It runs
+at 86.4 MHz. Its levels are ``irf_top_2k`` and ``irf_carrier_2k``, and
+their hand-off views carry these cell names, so that the views of both
+products can sit in one library. The partition instances, clock, modes,
+ports and port prefixes are those of the product.
+
+The derivative's RTL, model and testbench are release 1.5's copy with the
+history clear (which holds the sum mask), changed by the patches in
+``short_range/``, and its memory wrapper ``irf_sram_1024x64`` is
+``short_range/rtl/irf_sram_1024x64.sv``. ``make patched`` builds the copy
+in ``build/short_range``, and ``DERIVATIVE=2k`` builds both levels in
+``build/irf_carrier_2k`` and ``build/irf_top_2k``.
+
+Memory map
+~~~~~~~~~~
+
+Each partition keeps, for each of 2,048 bins, the same 128-bit word as the
+product: ten past samples and the 8-bit sweep tag. Bin b lives in bank
+b[0] at address b[10:1]. A bank is two ``irf_sram_1024x64`` side by side,
+each around one ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, so a partition has
+four macros and the die sixteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product
+     - Derivative
+   * - bins
+     - 4,096
+     - 2,048
+   * - bin index (``index_read`` and its stages)
+     - 12 bits
+     - 11 bits
+   * - bank address (``port_address``, ``held_address``)
+     - 11 bits
+     - 10 bits
+   * - macro
+     - 2048x64, 784.48 um by 626.70 um
+     - 1024x64, 784.48 um by 336.46 um
+   * - initialization
+     - 2,048 cycles
+     - 1,024 cycles
+   * - standby timer's initialization count (``INIT_CYCLES``)
+     - 2,056 cycles
+     - 1,032 cycles
+   * - ``out_ready`` after the reset's release
+     - 2,058 cycles
+     - 1,034 cycles
+
+The standby timer raises ``ready`` 8 cycles after the partitions end their
+initialization, as in the product, and beats are decoded only from then
+on.
+
+Every sweep presents an even number of bin slots, so its last bin N - 1 is
+odd and lies in bank 1, at address 1,023 for N = 2,048. The next sweep
+begins with bin 0 in bank 0, so the alternation of banks runs on across
+the boundary with no gap. The write-back of bin N - 1 reaches bank 1 three
+cycles after its read, in the cycle that reads bin 2 of the next sweep from
+bank 0. A gap of odd length breaks the phase as in the product, and the
+holding entry takes the write-back that meets a read on its bank. None of
+this depends on the number of bins, so the bank schedule is the product's.
+
+Header
+~~~~~~
+
+A header gives an even sweep length N from 512 to 2,048. A header asking
+for more, 4,096 included, is rejected like any other bad length: one
+``out_error`` pulse two cycles after the beat that decided it, no sweep
+starts, the current sweep continues, and a pending history clear stays
+pending. The sweep counter keeps its 12 bits, so 2,048 is counted as it
+stands.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition keeps the product's arrangement, which follows the data
+flow: the link ports and the rank network in a band through the middle,
+bank 0's two macros north of it at R0 and bank 1's south at MX, each row
+with its pin edge on the band. The band takes the lane and result pins on
+Metal5, the configuration feedthrough on Metal3 and the south pins on
+Metal4 at the positions that the product's rule gives. The pins are placed
+relative to the band, so every instance has them at the same y, and east
+slot s of one partition still meets west slot s of the next.
+
+An SRAM with its 10 um halo is 346.46 um tall, which takes 92 rows of
+3.78 um, so each SRAM row is 347.76 um. The core width is the product's,
+3,334 sites (1,600.32 um). The routed product partition of run 2 had
+148,207 um2 of standard cells, and the grade's 17 spare groups add
+2,653 um2. The first synthesis of the derivative's partition gives 4,376
+cells against the product's 4,410, so the derivative is sized on those
+figures: at 52%, 150,860 / (0.52 x 1,600.32 um x 3.78 um) = 48.0 rows. The
+band has 48 rows (181.44 um), and the partition measures 1,605.12 um by
+876.96 um. The first routed partition at 49 rows read 50.94% (run 25), and
+the build at 48 rows reads 52.31% routed and 48.58% placed, inside the
+window that the floorplan check holds a placed database to. This outline
+is fixed with the derivative's RTL freeze.
+
+The power grid is the product's: Metal5 straps across both SRAM rows at
+the same pitch, which meet the shorter macros' Metal4 supply pins along
+their whole height, and TopMetal1 straps over the whole partition that
+form its supply pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is the same row of four partitions over an 79.38 um south strip,
+with 30.24 um channels, carrier 0 at the west end, the link on the west
+edge, the output on the east edge, and scan and reset on the south.
+
+The alignment buffer keeps its size. In the product its 136 stripes, each
+two rows tall and about 695 um long, stand in one stack of 68 pairs with a
+free row after each pair, 339 rows (1,281 um) from y = 120.96 um. The
+derivative's partition leaves 877 um of height, so the stripes stand in
+two columns of 68 stripes, the first holding groups 0 to 3 and the second
+groups 4 to 7, each column 695.04 um wide with 20 um between them. A
+column is 169 rows (638.82 um), from y = 120.96 um to 759.78 um. The west
+top grows to 1,464.96 um to hold the two columns beside each other. The
+read multiplexers reach across both columns: the farthest stripe is about
+1.4 mm across and 0.64 mm up from the crossbar's corner, against 0.7 mm
+and 1.28 mm in the product. A read port's row select now fans out over
+both columns, so the read path becomes the top's worst (see Timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Product
+     - Derivative
+   * - west top
+     - 750.24 um
+     - 1,464.96 um
+   * - partition
+     - 1,605.12 um by 1,455.30 um
+     - 1,605.12 um by 876.96 um
+   * - east top
+     - 99.84 um
+     - 99.84 um
+   * - die
+     - 7,361.28 um by 1,534.68 um (11.30 mm2)
+     - 8,076.00 um by 956.34 um (7.72 mm2)
+
+No top signal passes over a partition, and the channels hold only the
+crossing buses, the partition ties and power, as in the product.
+
+Bus plan
+~~~~~~~~
+
+The crossing buses are the product's: lanes and results of 56 and 42 bits
+on Metal5, the 18-bit configuration feedthrough on Metal3, and clock,
+reset, scan and test from the south strip on Metal4, each one cycle a hop.
+Only the band's height changes, so the pins move with it and each crossing
+stays a straight wire across its channel. ``bus_plan_2k.rst`` is generated
+from the routed databases.
+
+Clock
+~~~~~
+
+The partition's tree is the product's: the builder's tree from the clock
+pin, with the SRAMs clocked ahead of the read-data registers. The
+macro's clock-to-output at the slow corner is 7.27 to 7.51 ns against 8.99
+to 9.23 ns for the 2048x64, so the read path has about 1.7 ns more than in
+the product and needs no schedule. The derivative partition's view gives a
+latest clock path of 0.920 to 1.412 ns at the slow corner over its slew
+range, against 0.931 to 1.417 ns in the product.
+
+The top's trunk of release 1.5 runs by the same scripts, with the same taps.
+The pin is at x = 4,038 um. The west trunk runs about 3.3 mm west to the
+array and the east trunk about 4.0 mm east, both within the 6 mm that a
+``sg13g2_buf_16`` drives without a repeater. The partitions' path is the
+product's, so the slow target stays 1.80 ns. The product's own tops, as
+built in run 23, keep 0.641 of their slow insertion at the typical corner
+and 0.428 at the fast one, below the tables' typical ratios from which the
+product's plan scaled its 1.20 ns. The derivative's targets are therefore
+1.80, 1.15 and 0.77 ns at the slow, typical and fast corners, each held to
+50 ps by release 1.5's measure.
+
+Buffers are counted from the structure of release 1.5's builds (run 23),
+since the plan's estimate missed by 50 and 112 buffers. The array takes 8
+a stripe, 1,088, and the builder's tree from its tap to the 136 gates 25.
+At fanout 7 the builder's trees below the west and east taps take about
+one buffer for every 3.4 and 4.7 registers in the product (88 for 299, 52
+for 242), and one for every 2.5 in the grade, whose spare flops stand
+apart from other sinks (145 for 361). The root's tree takes 3 to 6, a
+channel's 1 to 9, and the two trunk buffers, the taps and the four
+partition buffers 10 in the product and 13 in the grade. The schedule
+adds 12 and 20 pads and merges 8 and 11 small leaves. That counts 1,270
+and 1,352, the figures of run 23. The derivative's placement gives its
+taps 6,664 array sinks, 430 in the west top (with its spare flops), 207 in
+the east top, 9 at the root and 4 in the channels. By the grade's ratios
+that is 1,088 for the stripes, 25 for the array's tree, 172 and 44 below
+the west and east taps, 6 at the root, 9 for three channel trees, 13 for
+the trunk buffers, taps and partition buffers, and 20 pads less 11 merged
+leaves, about 1,370 buffers, within the 1,400 limit. At most 10 cells lie between
+the pin and any register.
+
+Spares
+~~~~~~
+
+Both levels carry spare groups as in the grade's base, at most 2% of each
+level's cells, with every standard cell within 100 um of a group as the
+aim. The band of 181.44 um takes one row of groups. Its middle falls on a
+row edge, so a group's middle stands half a row off it, and the reach rule
+asks 20 groups (3,121 um2, 2.1% of the partition's cells, run 25). The
+band is therefore held to 18 groups (2,809 um2, 1.89%), which leave its
+farthest cell 99.7 um from a group. The top's tiles follow its own
+regions: the wider west top, the east top, the root's gap and the
+channels. A channel is too narrow to move a group across, so a group that
+meets the partition ties moves north or south by a group's height.
+
+Timing
+~~~~~~
+
+Every port budget, clock and mode is the product's. At 86.4 MHz the
+partition's SRAM read has about 1.7 ns more than in the product with the
+1024x64's clock-to-output. The top's die grows by 715 um. The standby
+timer's ``ready`` register, held in the east top next to ``out_ready``,
+takes its next state from the west top, about 7.9 mm away, and is the
+top's worst path at placement, which the repair closes. In the routed top
+the worst setup path at the slow corner is a read port's row select into
+its sample register (+3.42 ns on the flow's extraction, run 25, against
++4.26 ns for the product's worst), since the select's OR tree drives both
+columns and its slew is 0.84 ns. That leaves a margin of about 30% of
+the period, so the selects are not buffered per column.
+
+Static IR drop is shared out as in the product, 2.0% in the partition and
+1.0% in the top. The partition's Metal5 straps are shorter with the
+shorter macros, so its drop can only fall. The top's die is 1.10 times as
+long and 0.62 times as tall, with the same TopMetal2 straps at the same
+pitch, and the product read 0.076%, so the top stays far inside its limit.
+The sign-off's figures are in the integration notes.
+
+Idle power. With no sweep active the same cells switch as in the product:
+the clock trunk, taps and partition gates, the write side of the alignment
+buffer and the packet decoder. The east trunk is about 0.7 mm longer
+(about 60 fF), which adds a few microwatts to the product's 4.49 mW of
+37.39 mW (12.0%). The limit is 15% of the sustained run.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First synthesis
+     - Planned size
+     - Sign-off bound (``cells``)
+   * - ``irf_carrier_2k``
+     - 4,376 cells (1,347 registers, 4 SRAMs)
+     - 4,500 cells
+     - 9,000 cells
+   * - ``irf_top_2k``
+     - 15,456 cells (7,233 registers)
+     - 16,000 cells
+     - 24,000 cells
+
+The derivative has about 33,000 cells with 16 SRAMs, like the product.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen with the first commit that holds
+``short_range/``, together with the partition outline (1,605.12 um by
+876.96 um) and the die (8,076.00 um by 956.34 um). A later change to its
+RTL needs a reason from a report, a review or a failing test.

@@ -557,3 +557,248 @@ Not covered: ``clear_bin0_only`` is not in the sign-off's extra bench, so
 the sign-off's coverage and mutant checks do not count it. It drives the
 bin 0 corner at offset 0 with 512-bin sweeps only. The spare check judges
 placement reach only, not the wire an ECO draws.
+
+Short-range derivative
+----------------------
+
+Release 1.6's testbench and model are those of release 1.5, the history
+clear copy that holds both ECO functions, with ``short_range/tb.patch`` and
+``short_range/model.patch``. ``make patched`` applies them to
+``build/short_range`` after the RTL patch. Both were written from the
+derivative's rules in the specification (Short-range derivative), apart
+from the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - File
+     - Change
+     - Reason
+   * - ``model/irf_model.sv``
+     - ``BINS`` is 2,048.
+     - The history arrays and the header's upper bound follow the
+       derivative's bins, so a longer header is a bad length.
+   * - ``tb/irf_tb.sv``
+     - The bench instantiates ``irf_top_2k``.
+     - The derivative's top has a name of its own.
+   * - ``tb/irf_tb.sv``
+     - ``READY_DELAY`` is taken from the tests package.
+     - The ready check and the runs that place words before ``out_ready``
+       use the same value.
+   * - ``tb/irf_tests.sv``
+     - New constants ``LONGEST_SWEEP`` (2,048) and ``READY_DELAY``
+       (1,034).
+     - The longest sweep and the ready delay are set in one place.
+   * - ``tb/irf_tests.sv``
+     - ``workload``, ``standby`` and ``early`` run their full-length sweeps
+       at ``LONGEST_SWEEP``, and their freshness ranges end at
+       ``LONGEST_SWEEP`` - 1. The odd early ends of ``early`` come after
+       1,953 bins and drop bin 1,952.
+     - A 4,096-bin header is rejected by the derivative.
+   * - ``tb/irf_tests.sv``
+     - ``random`` draws lengths up to ``LONGEST_SWEEP``.
+     - As above.
+   * - ``tb/irf_tests.sv``
+     - The flawed headers of 4,098 and 4,097 bins become 2,050 and 2,049
+       (``LONGEST_SWEEP`` + 2 and + 1).
+     - ``config`` and ``random`` keep a length just above the bound.
+   * - ``tb/irf_tests.sv``
+     - ``resets`` and ``clear_reset`` place their words before
+       ``out_ready`` at ``READY_DELAY`` - 58 and ``READY_DELAY`` / 2
+       cycles after release, in place of 2,000 and 1,000.
+     - A word 2,000 cycles after release comes after ``out_ready``.
+       ``clear_reset`` then takes it as a real clear and still passes
+       without reaching its case, and ``resets`` counts one rejection too
+       many.
+   * - ``tb/irf_tests.sv``
+     - ``early`` ends with three more 512-bin sweeps: one cut after 256
+       bins, one followed by a gap of one beat in which bins 510 and 511
+       restart at 2,047, and one that brings 4,095 in both bins. Both must
+       be fresh and replaced in every carrier. ``plan_bins`` sets a bin of
+       every carrier in the latest planned sweep.
+     - No release run sent a known history word through the holding
+       entry, so a lost bit of a held write-back (mutant 4, below) went
+       unseen.
+   * - ``tb/irf_tests.sv``
+     - Three new runs, below.
+     - The derivative's own limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Stimulus
+     - Scenario checks
+   * - ``short_back_to_back``
+     - Sweeps of 2,048, 512, 2,048, 2,048, 512, 512, 2,048 and 2,048 bins,
+       each trigger at T0 + N, with scene data and the reset settings.
+       Idle beats follow the last sweep, which must end by itself.
+     - Throughput 100% and latency 19 cycles at the ports. Each sweep has
+       its full bin count, the bins below the shorter of it and the sweep
+       before are fresh and those above are stale. At least 50 replaced
+       samples per carrier.
+   * - ``short_header``
+     - Rank 1 and threshold 0. A 2,048-bin sweep, then a ``CFG_CLEAR`` and
+       headers of 4,096, 2,050, 2,560, 4,608, 6,144 and 2,049 bins in the
+       next 2,048-bin sweep, and of 4,096 and 2,050 in the gap after it.
+       Two 2,048-bin sweeps follow, a 4,096-bin header whose trigger falls
+       at T0 + N of the second, and a 512-bin sweep 20 beats later.
+     - Each header is rejected on its last word, with the sweep still
+       running and the request still pending. The sweep under the headers
+       keeps all 2,048 bins fresh, the next one takes the clear and has no
+       fresh bin, and the one after is fresh again. Exactly one clear is
+       taken, and every 2,048-bin header is accepted with 2,048 bins.
+   * - ``short_last_bin``
+     - Rank 1 and threshold 0. Eleven 2,048-bin sweeps, 2,048, 2,049,
+       2,048, 2,051, 2,049, 2,050, 2,047, 2,046, 2,049, 2,049 and 2,048
+       beats apart. Bins 2,044 to 2,047 carry 4,000, except in the first
+       sweep and in a sweep after one that restarted them at 4,000, whose
+       window would be 4,000 throughout.
+     - Bin counts, the dropped bin 2,046 of the odd end, and fresh bins
+       equal to the bins that the sweep before wrote. On seven sweeps bins
+       2,046 and 2,047 are replaced exactly when they are fresh.
+
+After a gap of one beat the write-backs of bins 2,046 and 2,047 meet the
+reads of bins 0 and 1 on their banks and wait in the holding entry, so
+``short_last_bin`` sends the last address of both banks through it. The
+bench compares ``out_error`` in every cycle, 2 cycles after the beat that
+decided it, so ``short_header`` checks the rejection's timing as well.
+
+The first RTL patch left the standby timer's initialization count at
+2,056, so ``out_ready`` rose 2,058 cycles after release and every run
+failed its first ready check (``out_ready did not rise`` at cycle 1,038).
+The RTL patch now sets the count to 1,032 (review row D1), and all twelve
+release runs and the nine runs of the extra bench pass on the derivative's
+RTL (``signoff run signoff/irf_top_2k.toml --only design,bench,coverage``).
+
+The twelve release runs of ``designs/irf_top_2k.json`` keep their names.
+The extra bench of ``irf_top_2k`` takes the six ECO runs of release 1.5
+and the three new runs. The partition's sign-off takes no extra bench,
+since an extra bench cannot name the partition's instance. ``exclude_standby``,
+``clear_standby`` and ``clear_bin0_only`` wait out 2^20 cycles and stay out
+of it. In Verilator the twelve release runs take 27 s together, of which ``standby`` takes 12 s and
+``collision`` 11 s, and each new run takes under 0.5 s.
+
+Each new run fails on a damaged copy of that RTL, and each damage is also
+caught by at least one release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Damage
+     - Run
+     - First line
+   * - header bound back at 4,096
+     - ``short_header``
+     - ``out_error expected 1 seen 0`` on the 4,096-bin header in
+       mid-sweep (also caught by ``config`` and ``random +seed=2``)
+   * - sweep length cut to 11 bits, so 2,048 loads as 0
+     - ``short_back_to_back``
+     - ``no bin due: out_valid 1`` after the last sweep (also caught by
+       ``workload``, ``short_header`` and ``short_last_bin``)
+   * - held address without its top bit
+     - ``short_last_bin``
+     - ``sweep 2 bin 1022`` data, where the held write of bins 2,046 and
+       2,047 landed (also caught by ``early`` and ``random +seed=2``)
+
+A run of back-to-back full sweeps alone does not see the 11-bit length,
+because each next trigger cuts the overlong sweep at an even count. For that
+reason ``short_back_to_back`` ends with an idle gap.
+
+Not covered: the release runs reach a length above 2,048 only with the
+2,049 and 2,050 headers of ``config`` and ``random``, so a 4,096-bin header
+is in the extra bench alone, which ``--release`` does not count.
+
+``signoff run signoff/irf_top_2k.toml --only design,bench,coverage,mutants``
+passes the bench and coverage, and fails the mutant check. The twelve
+release runs alone give every figure below, so they are also the figures
+that bind at a release. The extra bench's nine runs pass in Verilator as
+well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before the ``early`` change
+     - After
+   * - lines, branches
+     - 100%, 99.4%
+     - 100%, 99.4%
+   * - mutants, all (at least 85%)
+     - 24 of 30 (80.0%)
+     - 25 of 30 (83.3%)
+   * - mutants, control (at least 70%)
+     - 19 of 20 (95.0%)
+     - 19 of 20 (95.0%)
+
+The branch not reached is the ``test_mode`` arm of the reset synchronizer.
+The draw is that of the derivative's RTL, which the testbench change does
+not move.
+
+Mutant 4 clears bit 29 (bit 5 of history entry 2) of the word that
+``u_carrier2``'s bank 1 writes from the holding entry. The release runs
+send random history through the holding entry, where the bit seldom
+decides a rank, so none failed. The end of ``early`` now catches it. On a
+copy of the RTL that clears that bit in that bank alone, ``early`` fails
+in Verilator and in the simulator with ``sweep 56 bin 511: expected ...
+data 1ffc7ff7ff7ff7ff, seen ... data 1fdc7ff7df7ff7ff`` (carrier 2 replaced
+by 2,015 in place of 2,047), and the other eleven release runs pass. The
+release runs without the change pass that copy.
+
+No legal input at the ports shows the other six, so they are listed as
+misses. Every argument assumes functional use (``test_mode`` and
+``scan_en`` low) and resets of at least 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no port sees it
+   * - stage 2 of ``u_carrier1``'s reset synchronizer never reset (14)
+     - The partition enters reset one edge late, while the top is already
+       in reset and its own outputs are cleared. The extra edge's memory
+       access is overwritten by initialization, and its register values
+       by the edges before the release, which comes at the same edge as
+       before.
+   * - clock inverted at ``A_CLK`` of ``u_carrier3`` bank 0's high macro
+       (15)
+     - Every access of that macro takes place half a cycle early, with the
+       same address and data. A bank is never read in two cycles in a row,
+       so the read-data register still takes the same word two edges
+       after the address. The setup time that the early edge takes away
+       cannot show in a zero-delay simulation.
+   * - ``packet_valid`` never reset (18)
+     - It can stay high only from the fall of ``rst_n`` to the next edge,
+       which loads 0 because ``out_ready`` is low. The only register that
+       can load in that time is the header length, and every accepted
+       header loads its own length word first.
+   * - bit 0 of slot 2's stored offset inverted (23)
+     - The mutant inverts the register's output, so the register toggles
+       in every cycle after a load. The read ports take the offset exactly
+       two edges after the load, when the output again equals the loaded
+       value, since slot 2's word is the fifth of six on consecutive beats.
+   * - bit 1 of ``header_exclude`` inverted (27)
+     - As for 23. The sweep copy takes the header copy exactly two edges
+       after the header is accepted (``read_first``), and no sweep starts
+       without an accepted header.
+   * - a partition counts a bin 0 during initialization (103, control)
+     - Headers are decoded only from ``out_ready``, 1,032 cycles after the
+       top's release, and the partitions end initialization after 1,024.
+       This is the argument of the product's proof
+       ``first_read_during_init``, which has not been run on the
+       derivative.
+
+A run of 60 resets, each 3 to 6 cycles long at a random point of random
+sweeps with random packets on the 16 beats around it, and ``random`` with
+seeds 3 to 8, were run once on the sign-off's mutated design. They caught
+none of the six, and are not kept.
+
+Not covered: the new check holds the two last bins of a 512-bin sweep, so
+it sees a lost bit only where 2,047 has a 1 (bits 0 to 10 of every history
+entry). A bit stuck at 1 raises an entry, which rank 1 does not select, and
+the check aims at no bit of the tag.
