@@ -157,17 +157,47 @@ survivors, since none changes a port of ``irf_top`` for a legal input. A
 check of the partitions' own ports caught three of them, but the sign-off
 refuses a bench that reaches inside the design, so it is not kept.
 
-``make formal`` (``formal/run.sh``, about 1.5 minutes, also in CI) proves
-six of them with a miter of the original and the mutated RTL. Each proof
-shares the SRAMs between both copies as free-reading models and asserts
-that both copies make the same memory writes and reads, so the model is
-sound. Every proof assumes functional use (``test_mode`` and ``scan_en``
-low) and a reset of at least 3 cycles at power-up, and the proofs state
-their other assumptions with a reason in ``formal/proofs/``. The
-assumptions on the partition's inputs follow from the top's RTL and are
-not proved at the top. A mutant that does change a port
-(``forward_first[0]`` stuck at 1) must fail, and does. ``formal/README.rst``
-describes the miter.
+In release 1.6 the testbench may change, and the seven survivors of
+``irf_carrier`` were examined again for a legal input that shows them at the
+ports of ``irf_top``. None has one, so no check was added to the bench, and
+each of the seven now has a proof. The sign-off's mutant step on
+``irf_carrier`` gives the same figures and the same survivors (5, 6, 10, 18,
+92, 104 and 108), and so does the sign-off's mutant step on
+``irf_carrier_2k``, where the same mutants are drawn as 5, 6, 10, 18, 92, 103
+and 107.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``irf_carrier``
+     - 26 of 30 (1 proved equivalent by the sign-off)
+     - 17 of 20
+     - 5, 6, 10, 18, 92, 104, 108
+   * - ``irf_carrier_2k``
+     - 26 of 30 (1 proved equivalent by the sign-off)
+     - 17 of 20
+     - 5, 6, 10, 18, 92, 103, 107
+
+``make formal`` (``formal/run.sh``, about 3 minutes, also in CI) proves
+eight of the eleven with a miter of the original and the mutated RTL. Each
+proof shares the SRAMs between both copies as free-reading models and
+asserts that both copies make the same memory writes and reads, so the
+model is sound. The partition proofs of 18 and 6, whose memories are
+initialized in another order or at another time, keep instead the word at
+one free address of every memory, and check that a read there finds the
+same word in both copies. Up to release 1.5 every read of the model returned 0, because
+its constant read value was folded into the read register. The model's
+read value is now free, and every proof of release 1.5 passes with it.
+Every proof assumes functional use (``test_mode`` and ``scan_en`` low) and
+a reset of at least 3 cycles at power-up, and the proofs state their other
+assumptions with a reason in ``formal/proofs/``. The assumptions on the
+partition's inputs follow from the top's RTL and are not proved at the top.
+A mutant that does change a port (``forward_first[0]`` stuck at 1) must
+fail, and does. ``formal/README.rst`` describes the miter.
 
 .. list-table::
    :header-rows: 1
@@ -196,23 +226,23 @@ describes the miter.
        changes.
    * - ``forward_first[2]`` stuck at 1 (5)
      - proved, ``forward_first2_high_partition`` and ``forward_first2_high``
-     - It drives only ``res_out_first[3]``, which the top leaves open.
+     - It drives only ``res_out_first[3]``, which the top leaves open in
+       every partition.
    * - bit 6 of the initialization address inverted (18)
-     - not proved
+     - proved, ``init_address_bit6``
      - The counter visits the same 2,048 addresses in another order and
-       ends in the same cycle (checked exhaustively outside the RTL). A
-       proof needs a model of both memories' whole contents, which the
-       miter does not have.
+       ends in the same cycle, and no bin is read before it ends.
    * - a partition's reset synchronizer bypassed (6)
-     - not proved
-     - The release moves two cycles earlier while the top is still in
-       reset, and initialization still ends before ``out_ready``. The proof
-       would need both memories' contents and the top's reset timing.
+     - proved, ``reset_sync_bypassed_partition`` and ``reset_sync_bypassed``
+     - The partitions leave reset two edges before the top, which still
+       drives its reset values. Initialization still ends before
+       ``out_ready``, and the configuration chains agree again long before
+       a sweep loads them.
    * - stage 2 of a partition's reset synchronizer never reset (14)
      - not proved
      - The partition enters reset at its first edge after ``rst_n`` falls.
-       Its one extra access is cleared by the next initialization, which
-       again needs both memories' contents to prove.
+       Its one extra access is cleared by the next initialization. The
+       contents model would also need an invariant for that access.
    * - ``packet_valid`` never reset
      - not proved (a k-induction proof of run 5 was not kept)
      - It loads 0 at the first edge of every reset and stays 0 until
@@ -223,6 +253,85 @@ describes the miter.
      - not proved (a k-induction proof of run 5 was not kept)
      - Slot 2's offset is always read exactly two edges after its load. The
        miter cannot pair the renamed register.
+
+Mutant 6 has two proofs because the mutant partition itself differs at its
+ports. Its configuration chain takes the top's reset values two edges early,
+so the next partition's chain input differs as well, which a partition
+miter with shared inputs cannot hold. ``reset_sync_bypassed_partition``
+shows that a reference partition, which leaves reset with ``rst_n`` apart
+from its configuration chain and sweep settings, equals the original at its
+ports. ``reset_sync_bypassed`` then compares the top with four reference
+partitions and the top with four mutant ones at the ports of ``irf_top``.
+Compared with the original directly, the partition proof fails on
+``cfg_out_threshold`` two edges after the release. ``forward_first2_high``
+now ties ``res_out_first[3]`` high in all four partitions, as the mutant
+does, where it tied only ``u_carrier0``'s before.
+
+With ``FORMAL_DESIGN=irf_top_2k`` (after ``make patched``) the same proofs
+run on the derivative's RTL. ``init_address_bit6``,
+``reset_sync_bypassed_partition`` and ``first_read_during_init`` run as
+derivative variants (``_2k``), for its 10-bit memory address and 11-bit bin
+index, and the other proofs and patches serve both. ``read_gate_enable``
+has no context lines, because the derivative rewrites the comment above the
+read-data gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Product
+     - History clear (``irf_top_108_clear``)
+     - Derivative (``irf_top_2k``)
+   * - ``sweep_threshold_load``
+     - PASS, 41 s
+     - PASS, 46 s
+     - PASS, 40 s
+   * - ``sweep_enable_load``
+     - PASS, 48 s
+     - PASS, 53 s
+     - PASS, 49 s
+   * - ``index_read_unreset``
+     - PASS, 45 s
+     - PASS, 43 s
+     - PASS, 41 s
+   * - ``first_read_during_init``
+     - PASS, 24 s
+     - PASS, 24 s
+     - PASS, 22 s (variant)
+   * - ``bank0_enable_high``
+     - PASS, 39 s
+     - PASS, 42 s
+     - PASS, 48 s
+   * - ``forward_first2_high_partition``
+     - PASS, 17 s
+     - PASS, 20 s
+     - PASS, 16 s
+   * - ``init_address_bit6``
+     - PASS, 37 s
+     - PASS, 36 s
+     - PASS, 33 s (variant)
+   * - ``reset_sync_bypassed_partition``
+     - PASS, 53 s
+     - PASS, 52 s
+     - PASS, 59 s (variant)
+   * - ``forward_first2_high``
+     - PASS, 26 s
+     - PASS, 30 s
+     - PASS, 23 s
+   * - ``reset_sync_bypassed``
+     - PASS, 37 s
+     - PASS, 60 s
+     - PASS, 51 s
+   * - ``forward_first0_high``
+     - FAIL, 12 s (expected)
+     - FAIL, 14 s (expected)
+     - FAIL, 11 s (expected)
+   * - ``header_exclude_reset``
+     - PASS, 26 s
+     - PASS, 34 s
+     - PASS, 26 s
+
+``run.sh`` exits 0 on all three.
 
 Known weaknesses
 ----------------

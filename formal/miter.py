@@ -14,10 +14,16 @@ FORMAL = ROOT / "formal"
 
 MODELS = {
     "rtl/irf_sram_2048x64.sv": FORMAL / "models" / "irf_sram_2048x64.sv",
+    "rtl/irf_sram_1024x64.sv": FORMAL / "models" / "irf_sram_1024x64.sv",
+}
+CONTENT_MODELS = {
+    "rtl/irf_sram_2048x64.sv": FORMAL / "models" / "irf_sram_2048x64_contents.sv",
+    "rtl/irf_sram_1024x64.sv": FORMAL / "models" / "irf_sram_1024x64_contents.sv",
 }
 CELL_MODELS = [FORMAL / "models" / "sg13g2_slgcp_1.sv"]
 
 PORT_CHECKS = ("formal_read", "formal_write", "formal_address", "formal_data")
+CONTENT_CHECKS = ("formal_hit",)
 RESET_CELLS = ("$adff", "$aldff", "$adffe", "$aldffe", "$dffsr", "$dffsre")
 
 # equal-signal candidates; the induction assumes every pair it has not yet
@@ -33,7 +39,7 @@ equiv_status
 """
 
 
-def make_copy(target, files, patches):
+def make_copy(target, files, patches, models):
     # a design's files land in rtl/ of the copy, wherever the design keeps
     # them, so that one patch serves the locked RTL and a patched copy alike
     if target.exists():
@@ -42,27 +48,35 @@ def make_copy(target, files, patches):
     copies = []
     for name in files:
         local = pathlib.Path("rtl") / pathlib.Path(name).name
-        shutil.copy(MODELS.get(str(local), ROOT / name), target / local)
+        shutil.copy(models.get(str(local), ROOT / name), target / local)
         copies.append(target / local)
     for patch in patches:
         subprocess.run(["patch", "-s", "-p1", "-d", str(target), "-i", str(patch)], check=True)
     return [str(path) for path in copies] + [str(path) for path in CELL_MODELS]
 
 
-def read_script(top, files, name, evert):
+def read_script(top, files, name, evert, contents):
     keep = "--keep-hierarchy " if evert else ""
+    checks = PORT_CHECKS + (CONTENT_CHECKS if contents else ())
+    # a cell inside a partition (u_carrier0.u_history) is kept whole through
+    # the flattening, by its own name, and cut out after it
+    outer = [cell for cell in evert if "." not in cell]
+    inner = [cell for cell in evert if "." in cell]
     return "\n".join([
         f"read_slang {keep}--top {top} " + " ".join(files),
         f"hierarchy -top {top}",
         "proc",
-        *([("expose -evert " + " ".join(f"{top}/{cell}" for cell in evert))] if evert else []),
+        *([("expose -evert " + " ".join(f"{top}/{cell}" for cell in outer))] if outer else []),
+        *([("setattr -set keep_hierarchy 1 " + " ".join(sorted({f"*/c:{cell.rsplit('.', 1)[1]}" for cell in inner})))] if inner else []),
         "flatten",
+        *([("expose -evert " + " ".join(f"{top}/{cell}" for cell in inner))] if inner else []),
+        # before any pass can fold the models' undriven words into their readers
+        "expose -input w:*.formal_value" + (" w:*.formal_tracked" if contents else ""),
         "memory",
         f"select -write {name}_ports.txt {top}/i:* {top}/o:*",
         f"select -write {name}_reset.txt " + " ".join(f"{top}/t:{cell}" for cell in RESET_CELLS)
         + " %u" * (len(RESET_CELLS) - 1) + f" %co:+[Q] {top}/w:* %i",
-        "expose -input w:*.formal_value",
-        "expose " + " ".join(f"w:*.{signal}" for signal in PORT_CHECKS),
+        "expose " + " ".join(f"w:*.{signal}" for signal in checks),
         f"select -write {name}_exposed.txt {top}/o:*",
         "expose -dff",
         f"select -write {name}_state.txt {top}/o:*",
@@ -72,6 +86,20 @@ def read_script(top, files, name, evert):
         "delete irf_* sg13g2_*",
         "",
     ])
+
+
+def level_module(level, design):
+    # a derivative renames the levels' modules (irf_carrier_2k), so a level is
+    # the design's one module that bears its name
+    modules = set()
+    for name in design["files"]:
+        modules |= set(re.findall(r"^module\s+(\w+)", (ROOT / name).read_text(), re.M))
+    if level in modules:
+        return level
+    matches = sorted(module for module in modules if module.startswith(level + "_"))
+    if len(matches) != 1:
+        sys.exit(f"no single module for {level} in the design: {matches}")
+    return matches[0]
 
 
 def directive(sby, key):
@@ -103,8 +131,10 @@ def environment_ports(sby):
     return re.findall(r"\b(input|output)\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header.group(1))
 
 
-def write_miter(ports, original, registers, state, unproven, environment, path):
+def write_miter(ports, original, registers, state, unproven, environment, contents, path):
     inputs = [(n, p) for n, p in ports.items() if p["direction"] == "input"]
+    tracked = [(n, p) for n, p in inputs if n.endswith(".formal_tracked")]
+    inputs = [(n, p) for n, p in inputs if not n.endswith(".formal_tracked")]
     outputs = [(n, p) for n, p in ports.items() if p["direction"] == "output"]
     checked = [(n, p) for n, p in outputs if n in original]
     internal = sorted(n for n in registers if n not in original)
@@ -122,9 +152,15 @@ def write_miter(ports, original, registers, state, unproven, environment, path):
         for n, p in outputs:
             lines.append(f"  wire {width(p)}{copy}_{flat(n)};")
     lines.append("  wire checking;")
+    if tracked:
+        bits = max(len(p["bits"]) for _, p in tracked)
+        lines.append("")
+        lines.append("  // every memory keeps the word at this address")
+        lines.append(f"  (* anyconst *) wire [{bits - 1}:0] formal_tracked;")
     lines.append("")
     for copy in ("gold", "gate"):
         connections = [f"    .{escape(n)}({escape(n)})" for n, _ in inputs]
+        connections += [f"    .{escape(n)}(formal_tracked[{len(p['bits']) - 1}:0])" for n, p in tracked]
         connections += [f"    .{escape(n)}({copy}_{flat(n)})" for n, _ in outputs]
         lines.append(f"  {copy} {copy} (")
         lines.append(",\n".join(connections))
@@ -134,7 +170,7 @@ def write_miter(ports, original, registers, state, unproven, environment, path):
     names = dict(ports)
     connections = []
     for direction, name in environment:
-        if direction == "output":
+        if direction == "output" or name == "formal_tracked" and tracked:
             connections.append(f"    .{name}({name})")
         elif name in names and names[name]["direction"] == "input":
             connections.append(f"    .{name}({name})")
@@ -157,8 +193,13 @@ def write_miter(ports, original, registers, state, unproven, environment, path):
     for memory in memories:
         gold = {s: f"gold_{flat(memory + '.' + s)}" for s in PORT_CHECKS}
         gate = {s: f"gate_{flat(memory + '.' + s)}" for s in PORT_CHECKS}
-        terms.append(f"{gold['formal_write']} == {gate['formal_write']}")
-        terms.append(f"(!{gold['formal_write']} || {gold['formal_address']} == {gate['formal_address']} && {gold['formal_data']} == {gate['formal_data']})")
+        if contents:
+            gold_content = f"gold_{flat(memory + '.formal_content')}"
+            gate_content = f"gate_{flat(memory + '.formal_content')}"
+            terms.append(f"(!gold_{flat(memory + '.formal_hit')} || {gold_content} == {gate_content})")
+        else:
+            terms.append(f"{gold['formal_write']} == {gate['formal_write']}")
+            terms.append(f"(!{gold['formal_write']} || {gold['formal_address']} == {gate['formal_address']} && {gold['formal_data']} == {gate['formal_data']})")
         terms.append(f"(!{gold['formal_read']} || {gate['formal_read']} && {gold['formal_address']} == {gate['formal_address']})")
     lines.append("  always @* begin")
     for n, _ in checked:
@@ -185,17 +226,20 @@ def main():
     mutation = [args.patch.resolve()] if args.patch else []
     reference = [args.reference.resolve()] if args.reference else []
     evert = directive(args.sby, "evert")
+    contents = directive(args.sby, "memory") == ["contents"]
+    models = CONTENT_MODELS if contents else MODELS
 
     design = json.loads((ROOT / "designs" / f"{args.design or args.level}.json").read_text())
     out = args.out
     out.mkdir(parents=True, exist_ok=True)
 
-    gold = make_copy(out / "gold", design["files"], abstractions + reference)
-    gate = make_copy(out / "gate", design["files"], abstractions + mutation)
+    gold = make_copy(out / "gold", design["files"], abstractions + reference, models)
+    gate = make_copy(out / "gate", design["files"], abstractions + mutation, models)
 
-    script = read_script(args.level, gold, "gold", evert)
+    top = level_module(args.level, design)
+    script = read_script(top, gold, "gold", evert, contents)
     script += "design -stash gold_design\n"
-    script += read_script(args.level, gate, "gate", evert)
+    script += read_script(top, gate, "gate", evert, contents)
     script += "design -copy-from gold_design -as gold gold\n"
     script += "write_rtlil pair.il\n"
     script += "write_json -compat-int ports.json\n"
@@ -223,7 +267,7 @@ def main():
     # starts free, which also leaves a register that lost its reset free
     state = (names(out / "gold_state.txt") - names(out / "gold_exposed.txt")) & registers
     state -= names(out / "gold_reset.txt") | names(out / "gate_reset.txt")
-    write_miter(ports, original, registers, state, unproven, environment_ports(args.sby), out / "miter.sv")
+    write_miter(ports, original, registers, state, unproven, environment_ports(args.sby), contents, out / "miter.sv")
     shutil.copy(args.sby, out / args.sby.name)
 
 

@@ -18,9 +18,20 @@ index_read_unreset     irf_carrier read_gate_enable pass
 first_read_during_init irf_carrier read_gate_enable pass
 bank0_enable_high      irf_carrier read_gate_enable pass
 forward_first2_high_partition irf_carrier read_gate_enable pass
+init_address_bit6      irf_carrier read_gate_enable pass
+reset_sync_bypassed_partition irf_carrier read_gate_enable pass
 forward_first2_high    irf_top     -                pass
+reset_sync_bypassed    irf_top     -                pass
 forward_first0_high    irf_carrier read_gate_enable fail
 header_exclude_reset   irf_top     -                pass irf_top_sum_mask
+"
+
+# design, proof, and the variant that runs in its place on that design,
+# where the proof's patch or environment does not fit the design's RTL
+variants="
+irf_top_2k first_read_during_init        first_read_during_init_2k
+irf_top_2k init_address_bit6             init_address_bit6_2k
+irf_top_2k reset_sync_bypassed_partition reset_sync_bypassed_partition_2k
 "
 
 selected=" $* "
@@ -28,11 +39,19 @@ selected=" $* "
 run_one() {
   local name=$1 level=$2 abstraction=$3 design=${FORMAL_DESIGN:-$4}
   local out=$build/$name
-  local options=(--level "$level" --sby "$root/formal/proofs/$name.sby" --out "$out")
+  local file
+  file=$(awk -v design="${FORMAL_DESIGN:-}" -v name="$name" '$1 == design && $2 == name { print $3 }' <<< "$variants")
+  file=${file:-$name}
+  local options=(--level "$level" --sby "$root/formal/proofs/$file.sby" --out "$out")
   [ -n "$design" ] && options+=(--design "$design")
   [ "$abstraction" != - ] && options+=(--abstraction "$root/formal/patches/$abstraction.patch")
-  [ -f "$root/formal/patches/$name.patch" ] && options+=(--patch "$root/formal/patches/$name.patch")
-  [ -f "$root/formal/patches/$name.reference.patch" ] && options+=(--reference "$root/formal/patches/$name.reference.patch")
+  local patch
+  for patch in "$file.patch" "$name.patch"; do
+    [ -f "$root/formal/patches/$patch" ] && options+=(--patch "$root/formal/patches/$patch") && break
+  done
+  for patch in "$file.reference.patch" "$name.reference.patch"; do
+    [ -f "$root/formal/patches/$patch" ] && options+=(--reference "$root/formal/patches/$patch") && break
+  done
 
   rm -rf "$out"
   local start=$SECONDS
@@ -40,7 +59,7 @@ run_one() {
     echo "ERROR $((SECONDS - start))s" > "$build/$name.status"
     return
   fi
-  (cd "$out" && timeout 900 sby -f "$name.sby" > sby.log 2>&1)
+  (cd "$out" && timeout 900 sby -f "$file.sby" > sby.log 2>&1)
   local status
   status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$out/sby.log" | tail -n 1)
   echo "${status:-ERROR} $((SECONDS - start))s" > "$build/$name.status"

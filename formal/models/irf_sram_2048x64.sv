@@ -22,8 +22,9 @@ module irf_sram_2048x64 (
   assign formal_address = access ? address : '0;
   assign formal_data = formal_write ? write_data : '0;
 
-  // a read returns any value, and the miter gives both copies the same one
-  assign formal_value = '0;
+  // a read returns any value, and the miter gives both copies the same one.
+  // formal_value has no driver, because a constant one is folded into the
+  // read register before the miter can make it an input
 
   always_ff @(posedge clk) begin
     if (formal_read) begin
