@@ -746,6 +746,6 @@ clock path is within 11 ps of the product's, and the routed top's port
 registers see 1.838 ns and 0.793 ns at the slow and fast corners. Flat
 hold across each boundary is at least +0.145 ns at the fast corner
 (run 26). The enable path to the farthest partition gate is 2.89 ns at
-the slow corner, inside the 5.79 ns low phase, and both trunks stay under
-the 6 mm that one buffer drives.
+the slow corner in run 25 and 4.09 ns in run 26, inside the 5.79 ns low
+phase, and both trunks stay under the 6 mm that one buffer drives.
 

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds the short-range derivative, ``irf_top_2k`` with four
+``irf_carrier_2k``, to release 1.5 (commit 698c8bf). It keeps 2,048 bins
+of history in 1024x64 memories, holds both ECO functions in its RTL, runs
+at 86.4 MHz, and its die is 8,076.00 um by 956.34 um against the
+product's 7,361.28 um by 1,534.68 um (7.72 against 11.30 mm2). Runs 25 and
+26 record its builds, run 27 its sign-off and the sum mask ECO's new leaf
+cell, and run 28 the release run.
+
+What changed
+~~~~~~~~~~~~
+
+* The derivative's RTL, model and testbench are the history clear's copy
+  of release 1.5 with the patches of ``short_range/`` and the wrapper
+  ``irf_sram_1024x64`` (``doc/specification.rst``, Short-range
+  derivative). ``DERIVATIVE=2k`` builds both levels with the product's
+  flow and the settings of ``setup_2k.tcl``: a 48-row band in the
+  partition and the alignment array in two columns in a wider west top.
+* A header asking for more than 2,048 bins is rejected as a bad length,
+  and ``out_ready`` rises 1,034 cycles after the reset's release
+  (``doc/interface.rst``, Short-range derivative).
+* The sum mask ECO's new leaf buffers copy the cell of their reference
+  leaf. On release 1.5's tree the east leaf's ``sg13g2_buf_16`` had loaded
+  a ``sg13g2_buf_4`` parent and made the ECO top's slow skew 0.102 ns; it
+  is now 0.087 ns. This changes ``irf_top_sum_mask``'s layout (149 cells
+  added and 340 nets routed, against 150 and 339). The other five released
+  configurations keep run 24's DEF, netlist and SPEF.
+* The shift simulation runs on the routed netlists of all five tops, the
+  product's base top included.
+* The mutant proofs cover every survivor of both partitions' draws, and
+  their memory model now reads a free value (every partition proof before
+  read zeros).
+
 Release 1.5
 -----------
 

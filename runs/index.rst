@@ -327,3 +327,36 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,045, 636,438, 639,093, 154,806, 653,797, 653,797
      - ``024-release-1.5.rst``
+   * - 25
+     - 698c8bf (working tree)
+     - ``irf_carrier_2k``, ``irf_top_2k``
+     - first builds of the short-range derivative: band at 49 and 48 rows, two-column array; routed clean, bench fails on the ready delay
+     - +1.023, +3.421 (flow)
+     - 0
+     - +0.073, +0.103 (flow)
+     - 2 tracks on 2 edges at the top
+     - 0
+     - 141,048 (49 rows), 643,990
+     - ``025-short-range-first-builds.rst``
+   * - 26
+     - 7acd595
+     - ``irf_carrier_2k``, ``irf_top_2k``; the six released configurations rebuilt
+     - the derivative's bases (52.25%, 18 spare groups; 1,343 clock buffers, skew 0.064 / 0.033 ns, insertion 1.838 / 1.147 / 0.793 ns); released layouts byte-identical to run 24 (18 of 18)
+     - +1.014, +4.068 (flow)
+     - 0
+     - +0.090, +0.101 (flow)
+     - 7 tracks on 7 edges (partition), 1 track on 1 edge (top)
+     - 0
+     - 140,528, 645,361
+     - ``026-short-range-base.rst``
+   * - 27
+     - 64e29bc, e9e938d
+     - ``irf_carrier_2k``, ``irf_top_2k``, ``irf_top_sum_mask``
+     - sign-off: SIGNOFF PASS for the derivative's partition and the sum mask ECO top (own skew 0.087 ns); the derivative's top open on mutants (25 of 30)
+     - +2.236, +3.872, +3.519
+     - 0
+     - +0.073, +0.121, +0.130
+     - as run 26
+     - 0
+     - as run 26
+     - ``027-short-range-signoff.rst``

@@ -119,3 +119,43 @@ irf_top_108_clear,setup_slack_ns,1.56673
 irf_top_108_clear,synth_cells,15413
 irf_top_108_clear,timed_endpoints,38747
 irf_top_108_clear,wire_length_um,2.12811e+06
+irf_carrier_2k,bench_cycles,25654
+irf_carrier_2k,bench_idle_end_ns,359442
+irf_carrier_2k,bench_idle_start_ns,12222
+irf_carrier_2k,bench_latency_cycles,19
+irf_carrier_2k,bench_sustained_end_ns,296757
+irf_carrier_2k,bench_sustained_start_ns,36030
+irf_carrier_2k,bench_throughput_pct,100
+irf_carrier_2k,cell_area_um2,151722
+irf_carrier_2k,core_area_um2,290362
+irf_carrier_2k,die_area_um2,1.40763e+06
+irf_carrier_2k,excepted_endpoints,404
+irf_carrier_2k,exceptions,5
+irf_carrier_2k,hold_slack_ns,0.072597
+irf_carrier_2k,max_delays_ns,5
+irf_carrier_2k,period_ns,11.574
+irf_carrier_2k,power_mw,38.1471
+irf_carrier_2k,setup_slack_ns,2.23647
+irf_carrier_2k,synth_cells,4372
+irf_carrier_2k,timed_endpoints,8040
+irf_carrier_2k,wire_length_um,602026
+irf_top_2k,bench_cycles,25654
+irf_top_2k,bench_idle_end_ns,359442
+irf_top_2k,bench_idle_start_ns,12222
+irf_top_2k,bench_latency_cycles,19
+irf_top_2k,bench_sustained_end_ns,296757
+irf_top_2k,bench_sustained_start_ns,36030
+irf_top_2k,bench_throughput_pct,100
+irf_top_2k,cell_area_um2,653565
+irf_top_2k,core_area_um2,7.66235e+06
+irf_top_2k,die_area_um2,7.7234e+06
+irf_top_2k,excepted_endpoints,1174
+irf_top_2k,exceptions,5
+irf_top_2k,hold_slack_ns,0.120625
+irf_top_2k,max_delays_ns,10
+irf_top_2k,period_ns,11.574
+irf_top_2k,power_mw,161.061
+irf_top_2k,setup_slack_ns,3.87183
+irf_top_2k,synth_cells,15411
+irf_top_2k,timed_endpoints,38782
+irf_top_2k,wire_length_um,2.16202e+06
