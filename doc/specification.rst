@@ -1425,7 +1425,10 @@ The derivative has about 33,000 cells with 16 SRAMs, like the product.
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen with the first commit that holds
+The derivative's RTL is frozen as of commit 7acd595, the first that holds
 ``short_range/``, together with the partition outline (1,605.12 um by
-876.96 um) and the die (8,076.00 um by 956.34 um). A later change to its
+876.96 um) and the die (8,076.00 um by 956.34 um). The placed partition
+read 48.58% and the routed one 52.25% at that outline, inside the
+windows that the floorplan check holds each stage to. Later commits change
+only the derivative's testbench, not its RTL. A later change to its
 RTL needs a reason from a report, a review or a failing test.
