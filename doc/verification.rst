@@ -182,14 +182,14 @@ and 107.
      - 17 of 20
      - 5, 6, 10, 18, 92, 103, 107
 
-``make formal`` (``formal/run.sh``, about 3 minutes, also in CI) proves
-eight of the eleven with a miter of the original and the mutated RTL. Each
+``make formal`` (``formal/run.sh``, about 6 minutes with two proofs at a time, also in CI)
+proves all eleven with a miter of the original and the mutated RTL. Each
 proof shares the SRAMs between both copies as free-reading models and
 asserts that both copies make the same memory writes and reads, so the
-model is sound. The partition proofs of 18 and 6, whose memories are
-initialized in another order or at another time, keep instead the word at
-one free address of every memory, and check that a read there finds the
-same word in both copies. Up to release 1.5 every read of the model returned 0, because
+model is sound. The partition proofs of 18, 6 and 14, whose memories are
+initialized in another order or written at another time, keep instead the
+word at one free address of every memory, and check that a read there finds
+the same word in both copies. Up to release 1.5 every read of the model returned 0, because
 its constant read value was folded into the read register. The model's
 read value is now free, and every proof of release 1.5 passes with it.
 Every proof assumes functional use (``test_mode`` and ``scan_en`` low) and
@@ -238,21 +238,23 @@ fail, and does. ``formal/README.rst`` describes the miter.
        drives its reset values. Initialization still ends before
        ``out_ready``, and the configuration chains agree again long before
        a sweep loads them.
-   * - stage 2 of a partition's reset synchronizer never reset (14)
-     - not proved
+   * - stage 2 of ``u_carrier1``'s reset synchronizer never reset (14)
+     - proved, ``reset_stage2_unreset_partition`` and
+       ``reset_stage2_unreset``
      - The partition enters reset at its first edge after ``rst_n`` falls.
-       Its one extra access is cleared by the next initialization. The
-       contents model would also need an invariant for that access.
-   * - ``packet_valid`` never reset
-     - not proved (a k-induction proof of run 5 was not kept)
+       Its one extra access is overwritten by the next initialization, and
+       the outputs that differ while ``rst_n`` is low reach only stages
+       that are in reset.
+   * - ``packet_valid`` never reset (18 of ``irf_top``)
+     - proved, ``packet_valid_unreset``
      - It loads 0 at the first edge of every reset and stays 0 until
-       release. The miter's induction fails on the decoder's header state
-       before the first header, and needs an invariant that was not
-       written.
-   * - bit 0 of slot 2's stored offset inverted
-     - not proved (a k-induction proof of run 5 was not kept)
-     - Slot 2's offset is always read exactly two edges after its load. The
-       miter cannot pair the renamed register.
+       release. The only register that it can load in that time is the
+       header length, which every header loads again first.
+   * - bit 0 of slot 2's stored offset inverted (23)
+     - proved, ``slot_offset_toggle``
+     - The register toggles at every edge after a load, and slot 2's offset
+       is always read exactly two edges after its load, when it holds the
+       loaded value again.
 
 Mutant 6 has two proofs because the mutant partition itself differs at its
 ports. Its configuration chain takes the top's reset values two edges early,
@@ -267,11 +269,21 @@ Compared with the original directly, the partition proof fails on
 now ties ``res_out_first[3]`` high in all four partitions, as the mutant
 does, where it tied only ``u_carrier0``'s before.
 
+Mutant 14 also has two proofs, since the mutant partition still runs in the
+first edge of a reset and its outputs differ while ``rst_n`` is low.
+``reset_stage2_unreset_partition`` compares the partition's ports while
+``rst_n`` is high and its samples and forwarded values in every cycle, and
+``reset_stage2_unreset`` shows that the top's ports do not depend on
+``u_carrier1``'s other outputs while ``rst_n`` is low.
+
 With ``FORMAL_DESIGN=irf_top_2k`` (after ``make patched``) the same proofs
 run on the derivative's RTL. ``init_address_bit6``,
-``reset_sync_bypassed_partition`` and ``first_read_during_init`` run as
-derivative variants (``_2k``), for its 10-bit memory address and 11-bit bin
-index, and the other proofs and patches serve both. ``read_gate_enable``
+``reset_sync_bypassed_partition``, ``first_read_during_init`` and
+``reset_stage2_unreset_partition`` run as derivative variants (``_2k``), for
+its 10-bit memory address and 11-bit bin index, and the other proofs and
+patches serve both. ``bank0_high_clock_inverted_2k`` and
+``header_exclude_toggle_2k`` prove survivors of the derivative's own draw
+(15 and 27) and run only with ``FORMAL_DESIGN=irf_top_2k``. ``read_gate_enable``
 has no context lines, because the derivative rewrites the comment above the
 read-data gate.
 
@@ -283,55 +295,80 @@ read-data gate.
      - History clear (``irf_top_108_clear``)
      - Derivative (``irf_top_2k``)
    * - ``sweep_threshold_load``
-     - PASS, 41 s
-     - PASS, 46 s
-     - PASS, 40 s
-   * - ``sweep_enable_load``
-     - PASS, 48 s
-     - PASS, 53 s
-     - PASS, 49 s
-   * - ``index_read_unreset``
-     - PASS, 45 s
-     - PASS, 43 s
-     - PASS, 41 s
-   * - ``first_read_during_init``
-     - PASS, 24 s
-     - PASS, 24 s
-     - PASS, 22 s (variant)
-   * - ``bank0_enable_high``
-     - PASS, 39 s
-     - PASS, 42 s
-     - PASS, 48 s
-   * - ``forward_first2_high_partition``
-     - PASS, 17 s
-     - PASS, 20 s
-     - PASS, 16 s
-   * - ``init_address_bit6``
-     - PASS, 37 s
-     - PASS, 36 s
-     - PASS, 33 s (variant)
-   * - ``reset_sync_bypassed_partition``
-     - PASS, 53 s
      - PASS, 52 s
-     - PASS, 59 s (variant)
-   * - ``forward_first2_high``
+     - PASS, 46 s
+     - PASS, 44 s
+   * - ``sweep_enable_load``
+     - PASS, 62 s
+     - PASS, 59 s
+     - PASS, 56 s
+   * - ``index_read_unreset``
+     - PASS, 43 s
+     - PASS, 52 s
+     - PASS, 53 s
+   * - ``first_read_during_init``
+     - PASS, 27 s
      - PASS, 26 s
-     - PASS, 30 s
-     - PASS, 23 s
-   * - ``reset_sync_bypassed``
-     - PASS, 37 s
-     - PASS, 60 s
+     - PASS, 27 s (variant)
+   * - ``bank0_enable_high``
+     - PASS, 46 s
      - PASS, 51 s
+     - PASS, 54 s
+   * - ``forward_first2_high_partition``
+     - PASS, 18 s
+     - PASS, 23 s
+     - PASS, 18 s
+   * - ``init_address_bit6``
+     - PASS, 41 s
+     - PASS, 42 s
+     - PASS, 32 s (variant)
+   * - ``reset_sync_bypassed_partition``
+     - PASS, 65 s
+     - PASS, 68 s
+     - PASS, 66 s (variant)
+   * - ``reset_stage2_unreset_partition``
+     - PASS, 59 s
+     - PASS, 57 s
+     - PASS, 55 s (variant)
+   * - ``bank0_high_clock_inverted_2k``
+     - not run
+     - not run
+     - PASS, 91 s
+   * - ``forward_first2_high``
+     - PASS, 31 s
+     - PASS, 32 s
+     - PASS, 29 s
+   * - ``reset_sync_bypassed``
+     - PASS, 48 s
+     - PASS, 64 s
+     - PASS, 60 s
+   * - ``reset_stage2_unreset``
+     - PASS, 72 s
+     - PASS, 65 s
+     - PASS, 50 s
+   * - ``packet_valid_unreset``
+     - PASS, 32 s
+     - PASS, 30 s
+     - PASS, 29 s
+   * - ``slot_offset_toggle``
+     - PASS, 25 s
+     - PASS, 27 s
+     - PASS, 23 s
    * - ``forward_first0_high``
+     - FAIL, 15 s (expected)
+     - FAIL, 13 s (expected)
      - FAIL, 12 s (expected)
-     - FAIL, 14 s (expected)
-     - FAIL, 11 s (expected)
    * - ``header_exclude_reset``
-     - PASS, 26 s
      - PASS, 34 s
+     - PASS, 33 s
+     - PASS, 26 s
+   * - ``header_exclude_toggle_2k``
+     - not run
+     - not run
      - PASS, 26 s
 
-``run.sh`` exits 0 on all three.
+``run.sh`` exits 0 on all three, in 353 s, 360 s and 381 s with two proofs at
+a time (16, 16 and 18 proofs).
 
 Known weaknesses
 ----------------
@@ -859,48 +896,55 @@ by 2,015 in place of 2,047), and the other eleven release runs pass. The
 release runs without the change pass that copy.
 
 No legal input at the ports shows the other six, so they are listed as
-misses. Every argument assumes functional use (``test_mode`` and
-``scan_en`` low) and resets of at least 3 cycles.
+misses. Each has a mutant proof that passes with ``FORMAL_DESIGN=irf_top_2k``
+(Surviving mutants), named in the table. Every argument assumes functional
+use (``test_mode`` and ``scan_en`` low) and resets of at least 3 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 20 55
 
    * - Survivor
+     - Proof
      - Why no port sees it
    * - stage 2 of ``u_carrier1``'s reset synchronizer never reset (14)
-     - The partition enters reset one edge late, while the top is already
-       in reset and its own outputs are cleared. The extra edge's memory
-       access is overwritten by initialization, and its register values
-       by the edges before the release, which comes at the same edge as
-       before.
+     - ``reset_stage2_unreset_partition`` (variant ``_2k``) and
+       ``reset_stage2_unreset``
+     - The partition enters reset one edge late. Its outputs differ only
+       while ``rst_n`` is low, when every stage east of it is in reset and
+       the forwarded result that it sends passes no valid bit. The extra
+       edge's memory access is overwritten by initialization.
    * - clock inverted at ``A_CLK`` of ``u_carrier3`` bank 0's high macro
        (15)
+     - ``bank0_high_clock_inverted_2k``
      - Every access of that macro takes place half a cycle early, with the
        same address and data. A bank is never read in two cycles in a row,
-       so the read-data register still takes the same word two edges
-       after the address. The setup time that the early edge takes away
-       cannot show in a zero-delay simulation.
+       because a valid bin just before a bin 0 has an odd index, so the
+       read-data register still takes the same word two edges after the
+       address. A write that a reset cancels in the original is
+       overwritten by initialization. The setup time that the early edge
+       takes away cannot show in a zero-delay simulation or in the proof.
    * - ``packet_valid`` never reset (18)
+     - ``packet_valid_unreset``
      - It can stay high only from the fall of ``rst_n`` to the next edge,
        which loads 0 because ``out_ready`` is low. The only register that
        can load in that time is the header length, and every accepted
        header loads its own length word first.
    * - bit 0 of slot 2's stored offset inverted (23)
+     - ``slot_offset_toggle``
      - The mutant inverts the register's output, so the register toggles
        in every cycle after a load. The read ports take the offset exactly
        two edges after the load, when the output again equals the loaded
        value, since slot 2's word is the fifth of six on consecutive beats.
    * - bit 1 of ``header_exclude`` inverted (27)
+     - ``header_exclude_toggle_2k``
      - As for 23. The sweep copy takes the header copy exactly two edges
        after the header is accepted (``read_first``), and no sweep starts
        without an accepted header.
    * - a partition counts a bin 0 during initialization (103, control)
+     - ``first_read_during_init`` (variant ``_2k``)
      - Headers are decoded only from ``out_ready``, 1,032 cycles after the
        top's release, and the partitions end initialization after 1,024.
-       This is the argument of the product's proof
-       ``first_read_during_init``, which has not been run on the
-       derivative.
 
 A run of 60 resets, each 3 to 6 cycles long at a random point of random
 sweeps with random packets on the 16 beats around it, and ``random`` with

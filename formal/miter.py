@@ -30,7 +30,7 @@ RESET_CELLS = ("$adff", "$aldff", "$adffe", "$aldffe", "$dffsr", "$dffsre")
 # refuted, so its picks are only candidates, which the miter asserts
 # and a wrong pick fails the proof instead of passing it
 CANDIDATES = """read_rtlil pair.il
-equiv_make gold gate equiv
+{loose}equiv_make gold gate equiv
 hierarchy -top equiv
 async2sync
 equiv_simple -seq 2
@@ -131,7 +131,7 @@ def environment_ports(sby):
     return re.findall(r"\b(input|output)\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)", header.group(1))
 
 
-def write_miter(ports, original, registers, state, unproven, environment, contents, path):
+def write_miter(ports, loose, original, registers, state, unproven, environment, contents, path):
     inputs = [(n, p) for n, p in ports.items() if p["direction"] == "input"]
     tracked = [(n, p) for n, p in inputs if n.endswith(".formal_tracked")]
     inputs = [(n, p) for n, p in inputs if not n.endswith(".formal_tracked")]
@@ -145,13 +145,16 @@ def write_miter(ports, original, registers, state, unproven, environment, conten
         return f"[{bits - 1}:0] " if bits > 1 else ""
 
     lines = ["`default_nettype none", "", "module miter ("]
-    lines.append(",\n".join(f"  input {width(p)}{escape(n)}" for n, p in inputs))
+    lines.append(",\n".join(f"  input {width(p)}{escape(n)}" for n, p in inputs + loose))
     lines.append(");")
     lines.append("")
     for copy in ("gold", "gate"):
         for n, p in outputs:
             lines.append(f"  wire {width(p)}{copy}_{flat(n)};")
     lines.append("  wire checking;")
+    relaxed = ("output", "relaxed") in environment
+    if relaxed:
+        lines.append("  wire relaxed;")
     if tracked:
         bits = max(len(p["bits"]) for _, p in tracked)
         lines.append("")
@@ -159,7 +162,7 @@ def write_miter(ports, original, registers, state, unproven, environment, conten
         lines.append(f"  (* anyconst *) wire [{bits - 1}:0] formal_tracked;")
     lines.append("")
     for copy in ("gold", "gate"):
-        connections = [f"    .{escape(n)}({escape(n)})" for n, _ in inputs]
+        connections = [f"    .{escape(n)}({escape(n)})" for n, _ in inputs + (loose if copy == "gate" else [])]
         connections += [f"    .{escape(n)}(formal_tracked[{len(p['bits']) - 1}:0])" for n, p in tracked]
         connections += [f"    .{escape(n)}({copy}_{flat(n)})" for n, _ in outputs]
         lines.append(f"  {copy} {copy} (")
@@ -168,12 +171,17 @@ def write_miter(ports, original, registers, state, unproven, environment, conten
         lines.append("")
 
     names = dict(ports)
+    # an input inside the level, such as a memory's free read value, by its
+    # flattened name
+    inner = {flat(n): n for n, _ in inputs if not re.fullmatch(r"\w+", n)}
     connections = []
     for direction, name in environment:
         if direction == "output" or name == "formal_tracked" and tracked:
             connections.append(f"    .{name}({name})")
         elif name in names and names[name]["direction"] == "input":
             connections.append(f"    .{name}({name})")
+        elif name in inner:
+            connections.append(f"    .{name}({escape(inner[name])})")
         elif name.startswith("gold_") or name.startswith("gate_"):
             connections.append(f"    .{name}({name})")
         else:
@@ -189,7 +197,8 @@ def write_miter(ports, original, registers, state, unproven, environment, conten
         lines.append(f"    assume (gold_{flat(n)} == gate_{flat(n)});")
     lines.append("  end")
     lines.append("")
-    terms = [f"gold_{flat(n)} == gate_{flat(n)}" for n in internal if n not in unproven]
+    equalities = [f"gold_{flat(n)} == gate_{flat(n)}" for n in internal if n not in unproven]
+    terms = []
     for memory in memories:
         gold = {s: f"gold_{flat(memory + '.' + s)}" for s in PORT_CHECKS}
         gate = {s: f"gate_{flat(memory + '.' + s)}" for s in PORT_CHECKS}
@@ -204,6 +213,10 @@ def write_miter(ports, original, registers, state, unproven, environment, conten
     lines.append("  always @* begin")
     for n, _ in checked:
         lines.append(f"    if (checking) assert (gold_{flat(n)} == gate_{flat(n)});")
+    # while the environment's relaxed output is high, registers may differ,
+    # and the ports and memories are still checked
+    for term in equalities:
+        lines.append(f"    {'if (!relaxed) ' if relaxed else ''}assert ({term});")
     for term in terms:
         lines.append(f"    assert ({term});")
     lines.append("  end")
@@ -253,7 +266,10 @@ def main():
     ports = modules["gold"]["ports"]
     registers = {n for n in ports if ports[n]["direction"] == "output"} & set(modules["gate"]["ports"])
     registers -= {n for n in registers if n.endswith(PORT_CHECKS)}
-    (out / "candidates.ys").write_text(CANDIDATES)
+    # an input that a patch gives the mutant copy alone is a free value of its
+    # own, which the candidate search, pairing ports, leaves inside the module
+    loose = [(n, p) for n, p in modules["gate"]["ports"].items() if p["direction"] == "input" and n not in ports]
+    (out / "candidates.ys").write_text(CANDIDATES.format(loose="".join(f"delete -port gate/w:{n}\n" for n, _ in loose)))
 
     subprocess.run(["yosys", "-q", "-l", "candidates.log", "candidates.ys"], cwd=out,
                    stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, check=True)
@@ -267,7 +283,7 @@ def main():
     # starts free, which also leaves a register that lost its reset free
     state = (names(out / "gold_state.txt") - names(out / "gold_exposed.txt")) & registers
     state -= names(out / "gold_reset.txt") | names(out / "gate_reset.txt")
-    write_miter(ports, original, registers, state, unproven, environment_ports(args.sby), contents, out / "miter.sv")
+    write_miter(ports, loose, original, registers, state, unproven, environment_ports(args.sby), contents, out / "miter.sv")
     shutil.copy(args.sby, out / args.sby.name)
 
 

@@ -20,10 +20,16 @@ bank0_enable_high      irf_carrier read_gate_enable pass
 forward_first2_high_partition irf_carrier read_gate_enable pass
 init_address_bit6      irf_carrier read_gate_enable pass
 reset_sync_bypassed_partition irf_carrier read_gate_enable pass
+reset_stage2_unreset_partition irf_carrier read_gate_enable pass
+bank0_high_clock_inverted_2k irf_carrier read_gate_enable pass
 forward_first2_high    irf_top     -                pass
 reset_sync_bypassed    irf_top     -                pass
+reset_stage2_unreset   irf_top     -                pass
+packet_valid_unreset   irf_top     -                pass
+slot_offset_toggle     irf_top     -                pass
 forward_first0_high    irf_carrier read_gate_enable fail
 header_exclude_reset   irf_top     -                pass irf_top_sum_mask
+header_exclude_toggle_2k irf_top   -                pass
 "
 
 # design, proof, and the variant that runs in its place on that design,
@@ -32,9 +38,37 @@ variants="
 irf_top_2k first_read_during_init        first_read_during_init_2k
 irf_top_2k init_address_bit6             init_address_bit6_2k
 irf_top_2k reset_sync_bypassed_partition reset_sync_bypassed_partition_2k
+irf_top_2k reset_stage2_unreset_partition reset_stage2_unreset_partition_2k
+"
+
+# design and a proof of a survivor of that design alone, which runs only
+# when FORMAL_DESIGN names the design
+own="
+irf_top_2k bank0_high_clock_inverted_2k
+irf_top_2k header_exclude_toggle_2k
 "
 
 selected=" $* "
+
+# a named proof that this design does not run is an error, not a skip
+for name in "$@"; do
+  owner=$(awk -v name="$name" '$2 == name { print $1 }' <<< "$own")
+  if ! awk -v name="$name" '$1 == name { found = 1 } END { exit !found }' <<< "$proofs"; then
+    echo "formal: no proof $name" >&2
+    exit 2
+  fi
+  if [ -n "$owner" ] && [ "$owner" != "${FORMAL_DESIGN:-}" ]; then
+    echo "formal: $name runs only with FORMAL_DESIGN=$owner" >&2
+    exit 2
+  fi
+done
+
+wanted() {
+  local name=$1 owner
+  owner=$(awk -v name="$name" '$2 == name { print $1 }' <<< "$own")
+  [ -n "$owner" ] && [ "$owner" != "${FORMAL_DESIGN:-}" ] && return 1
+  [ "$selected" = "  " ] || [[ "$selected" == *" $name "* ]]
+}
 
 run_one() {
   local name=$1 level=$2 abstraction=$3 design=${FORMAL_DESIGN:-$4}
@@ -69,7 +103,7 @@ mkdir -p "$build"
 running=0
 while read -r name level abstraction expected design; do
   [ -z "$name" ] && continue
-  [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
+  wanted "$name" || continue
   run_one "$name" "$level" "$abstraction" "$design" &
   running=$((running + 1))
   if [ "$running" -ge "$jobs" ]; then
@@ -82,7 +116,7 @@ wait
 failed=0
 while read -r name level abstraction expected design; do
   [ -z "$name" ] && continue
-  [ "$selected" != "  " ] && [[ "$selected" != *" $name "* ]] && continue
+  wanted "$name" || continue
   read -r status seconds < "$build/$name.status"
   if [ "$expected" = pass ] && [ "$status" = PASS ]; then
     verdict=ok
@@ -92,7 +126,7 @@ while read -r name level abstraction expected design; do
     verdict=FAILED
     failed=1
   fi
-  printf '%-24s %-12s %-5s %6s  %s\n' "$name" "$level" "$status" "$seconds" "$verdict"
+  printf '%-30s %-12s %-7s %6s  %s\n' "$name" "$level" "$status" "$seconds" "$verdict"
 done <<< "$proofs"
 
 exit "$failed"
