@@ -10,7 +10,12 @@ of history in 1024x64 memories, holds both ECO functions in its RTL, runs
 at 86.4 MHz, and its die is 8,076.00 um by 956.34 um against the
 product's 7,361.28 um by 1,534.68 um (7.72 against 11.30 mm2). Runs 25 and
 26 record its builds, run 27 its sign-off and the sum mask ECO's new leaf
-cell, and run 28 the release run.
+cell, and run 28 the release run: one ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of commit 4544578 gave SIGNOFF PASS for seven of the
+eight configurations and failed ``irf_top_2k`` on its mutant bar alone (25
+of 30 against 26). The six survivors that no legal input shows are proved
+by the project's mutant proofs, and ``irf_top_2k:mutants`` stands open in
+``signoff/pending``.
 
 What changed
 ~~~~~~~~~~~~

@@ -360,3 +360,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - as run 26
      - ``027-short-range-signoff.rst``
+   * - 28
+     - 4544578
+     - all eight configurations
+     - release 1.6 with releases 1.2 to 1.5 (SIGNOFF PASS with ``--release`` for seven; ``irf_top_2k`` fails the mutant bar alone, 25 of 30)
+     - +1.744, +4.359, +3.519, +0.449, +1.566, +1.567, +2.236, +3.872
+     - 0
+     - +0.077, +0.128, +0.130, +0.081, +0.124, +0.124, +0.073, +0.121
+     - as runs 24 and 26
+     - 0
+     - 148,046, 636,439, 638,986, 154,806, 653,797, 653,797, 151,722, 653,565 (routed)
+     - ``028-release-1.6.rst``
