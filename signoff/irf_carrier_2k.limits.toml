@@ -21,3 +21,9 @@ name = ["clk_video"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+# outline fixed at the derivative's RTL freeze: 1,605.12 um by 876.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 1407000
+max = 1408300

@@ -51,3 +51,9 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 23
+
+# die fixed at the derivative's RTL freeze: 8,076.00 um by 956.34 um
+[[goal]]
+figure = "die_area_um2"
+min = 7722500
+max = 7724500
