@@ -895,8 +895,9 @@ data 1ffc7ff7ff7ff7ff, seen ... data 1fdc7ff7df7ff7ff`` (carrier 2 replaced
 by 2,015 in place of 2,047), and the other eleven release runs pass. The
 release runs without the change pass that copy.
 
-No legal input at the ports shows the other six, so they are listed as
-misses. Each has a mutant proof that passes with ``FORMAL_DESIGN=irf_top_2k``
+Five mutants of the draw survive (14, 15, 18, 23 and 27) and one of the
+control draw (103). No legal input at the ports shows any of these six, so
+they are listed as misses. Each has a mutant proof that passes with ``FORMAL_DESIGN=irf_top_2k``
 (Surviving mutants), named in the table. Every argument assumes functional
 use (``test_mode`` and ``scan_en`` low) and resets of at least 3 cycles.
 
@@ -955,3 +956,100 @@ Not covered: the new check holds the two last bins of a 512-bin sweep, so
 it sees a lost bit only where 2,047 has a 1 (bits 0 to 10 of every history
 entry). A bit stuck at 1 raises an entry, which rank 1 does not select, and
 the check aims at no bit of the tag.
+
+Mutants on the sign-off's terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off replaces a mutant only when its own proof shows that the
+mutant changes no output under any inputs, from a start of zeros. Its model
+keeps the SRAM macros as boxes, so their pins count as outputs too. The
+project's proofs assume instead the specification's reset of at least 3
+cycles and ``test_mode`` and ``scan_en`` low, and compare the ports once
+that reset has acted. The sign-off's verdicts below are quoted from its
+``mutants.csv`` and the ends of its proof logs in run 28; the sign-off
+draws the same mutants from the same RTL in every run.
+
+``formal/zero_start.py`` takes each of the derivative's proofs as it stands
+and poses it on the sign-off's terms: every register, latch and kept memory
+word of both copies starts at zero, ``rst_n``, ``test_mode`` and ``scan_en``
+are free (in the proofs with one solver step per clock phase they change
+once a cycle, with the rising edge, as in the sign-off's model), and the
+ports are compared from the first step. The proof's other assumptions,
+abstractions and invariants stay. ``prove`` is that proof; ``bmc`` is a
+bounded search from the same start without the invariants and the register
+equalities, so that a failure there is a difference at the ports or at a
+memory's port registers (24 steps, 16 for mutant 15). The control is
+``forward_first0_high``, a mutant that changes a port, which both must fail.
+Results of run 29:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Mutant
+     - The sign-off (``mutants.csv``; proof log)
+     - ``zero_start.py`` prove / bmc
+     - On the sign-off's terms
+   * - 14, stage 2 of ``u_carrier1``'s synchronizer never reset
+     - ``survived``; "Output 0 of miter ... was asserted in frame 2.
+       Networks are not equivalent."
+     - partition half FAIL / FAIL, on ``cfg_out_threshold`` at step 2, the
+       first cycle of a reset; top half PASS / PASS
+     - does not hold: the mutant partition runs through the first edge of
+       a reset and differs at its ports and memory pins there
+   * - 15, ``A_CLK`` of ``u_carrier3`` bank 0's high macro inverted
+     - ``survived``; "The network has no latches. Running CEC.
+       SATISFIABLE"
+     - FAIL, on the bank's read-data register at step 6 with ``test_mode``
+       high / PASS to 16 steps
+     - does not hold: the mutant changes a macro pin, which the sign-off
+       compares as an output
+   * - 18, ``packet_valid`` never reset
+     - ``survived``; "No output failed in 7 frames. ... Reached limit on
+       the number of timeframes (8)."
+     - PASS / PASS
+     - holds
+   * - 23, bit 0 of slot 2's offset inverted
+     - ``survived``; as 18
+     - PASS / PASS
+     - holds
+   * - 27, bit 1 of ``header_exclude`` inverted
+     - ``survived``; as 18
+     - PASS / PASS
+     - holds
+   * - 103 (control draw), ``~init_active`` stuck at 1 in ``first_read``
+     - ``survived``; as 18
+     - FAIL, on the invariant that a partition out of initialization has
+       been released for 1,024 cycles, at step 0 / PASS to 24 steps
+     - undecided: from zeros no reset has started the initialization
+       that the invariant tracks
+   * - control, ``forward_first0_high``
+     - not in the draw
+     - FAIL / FAIL, on ``res_out_first``
+     - as it must
+
+From zeros, ``out_ready`` rises only after the standby timer's 1,032
+cycles, so no packet reaches the decoder within the bounded searches, and a
+``bmc`` PASS shows little; the ``prove`` results decide. A cover run on
+``packet_valid_unreset``'s check reached a reset in test mode released with
+``scan_en`` high at step 2, so the free inputs are not cut short.
+
+So three survivors of the draw, 18, 23 and 27, change no output from a
+start of zeros under any inputs, which is the sign-off's own condition, and
+its proofs of them stopped undecided at their bound of 8 frames. The
+sign-off should have replaced them, and without them its bar reads 25 of
+27 (92.6%, bar 85%). This is why the pending row ``irf_top_2k:mutants``
+starts with ``tool:``. The other two, 14 and 15, hold only under the
+specification's reset and functional use (``formal/run.sh``), so the
+sign-off counts them as survivors by its own terms, and they are plain
+misses that no input allowed by the specification shows at the ports. The
+control draw's bar (19 of 20, 95%, bar 70%) is met with 103 in it.
+
+Two of the derivative's proof variants assumed the product's 2,056 cycles
+from the release to ready where the derivative takes 1,032:
+``first_read_during_init_2k`` kept ``lane_in_first[0]`` low and
+``reset_sync_bypassed_partition_2k`` every lane, result and clear input
+quiet for 2,056 cycles after the release, which the derivative's top does
+not promise. Both now assume 1,032 and pass again (run 29).
+With 1,000, ``first_read_during_init_2k`` ends undecided and ``run.sh``
+fails it.
