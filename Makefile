@@ -482,7 +482,7 @@ SCAN_NETLIST_irf_top := build/irf_top/3_place.v build/irf_carrier/3_place.v
 SCAN_NETLIST ?= $(or $(SCAN_NETLIST_$(BLOCK)),$(OUT)/3_place.v)
 SCAN_STITCH_LOG ?= $(OUT)/3_place.log
 
-.PHONY: xprop scan-sim formal
+.PHONY: xprop scan-sim formal formal-2k
 
 xprop:
 	sh scripts/xprop.sh $(XPROP_DIR) $(XPROP_NETLIST)
@@ -493,6 +493,11 @@ scan-sim:
 # proofs that the surviving mutants change nothing at the ports
 formal: $(PATCHED_sum_mask)
 	FORMAL_BUILD=$(abspath build/formal) bash formal/run.sh
+
+# the same proofs on the short-range derivative's RTL, with its variants and
+# the proofs of its own draw's survivors
+formal-2k: $(PATCHED_short_range)
+	FORMAL_BUILD=$(abspath build/formal_2k) FORMAL_DESIGN=irf_top_2k bash formal/run.sh
 
 # hierarchical checks
 # Flat timing, idle power and the bus plan judge the routed databases of both
@@ -1064,6 +1069,7 @@ own-checks-2k:
 	$(MAKE) BLOCK=irf_top DERIVATIVE=2k equiv-final || status=1; \
 	$(MAKE) BLOCK=irf_carrier DERIVATIVE=2k check-spares SPARE_LAYOUT=$(SHORT_PARTITION)/6_final.odb || status=1; \
 	$(MAKE) BLOCK=irf_top DERIVATIVE=2k check-spares SPARE_LAYOUT=$(SHORT_TOP)/6_final.odb || status=1; \
+	$(MAKE) formal-2k || status=1; \
 	for check in $(SHORT_OWN_CHECKS); do \
 	  $(MAKE) $$check $(SHORT_CHECKS) || status=1; \
 	done; \
