@@ -371,3 +371,14 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,046, 636,439, 638,986, 154,806, 653,797, 653,797, 151,722, 653,565 (routed)
      - ``028-release-1.6.rst``
+   * - 29
+     - c5e5f54
+     - ``irf_top_2k`` (RTL)
+     - mutant proofs on the sign-off's terms: 18, 23 and 27 hold from a start of zeros with every input free, 14 and 15 do not; the derivative's proof variants with its own 1,032 cycles to ready (18 proofs pass)
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - no layout
+     - ``029-mutants-signoff-terms.rst``
