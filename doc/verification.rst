@@ -966,8 +966,9 @@ keeps the SRAM macros as boxes, so their pins count as outputs too. The
 project's proofs assume instead the specification's reset of at least 3
 cycles and ``test_mode`` and ``scan_en`` low, and compare the ports once
 that reset has acted. The sign-off's verdicts below are quoted from its
-``mutants.csv`` and the ends of its proof logs in run 28; the sign-off
-draws the same mutants from the same RTL in every run.
+``mutants.csv`` and the ends of its proof logs in run 28; run 30, the
+release run of release 1.6.1, gave the same draw, the same verdicts and
+the same ends of those logs.
 
 ``formal/zero_start.py`` takes each of the derivative's proofs as it stands
 and poses it on the sign-off's terms: every register, latch and kept memory

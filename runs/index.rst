@@ -382,3 +382,14 @@ had them. Area is the placed standard-cell area.
      - no layout
      - no layout
      - ``029-mutants-signoff-terms.rst``
+   * - 30
+     - c5e5f54
+     - all eight configurations
+     - release 1.6.1 (SIGNOFF PASS with ``--release`` for seven; ``irf_top_2k`` fails the mutant bar alone, 25 of 30; the derivative's die-area goals met); layouts equal to run 28's (24 of 24 files)
+     - +1.744, +4.359, +3.519, +0.449, +1.566, +1.567, +2.313, +3.872 (func)
+     - 0
+     - +0.077, +0.128, +0.130, +0.081, +0.124, +0.124, +0.073, +0.121
+     - as runs 24 and 26
+     - 0
+     - 148,046, 636,439, 638,986, 154,806, 653,797, 653,797, 151,722, 653,565 (routed)
+     - ``030-release-1.6.1.rst``

@@ -86,19 +86,19 @@ irf_top_sum_mask,bench_latency_cycles,19
 irf_top_sum_mask,bench_sustained_end_ns,593052
 irf_top_sum_mask,bench_sustained_start_ns,71585
 irf_top_sum_mask,bench_throughput_pct,100
-irf_top_sum_mask,cell_area_um2,639093
+irf_top_sum_mask,cell_area_um2,638986
 irf_top_sum_mask,core_area_um2,1.12416e+07
 irf_top_sum_mask,die_area_um2,1.12972e+07
 irf_top_sum_mask,excepted_endpoints,1002
 irf_top_sum_mask,exceptions,5
-irf_top_sum_mask,hold_slack_ns,0.12894
+irf_top_sum_mask,hold_slack_ns,0.130147
 irf_top_sum_mask,max_delays_ns,10
 irf_top_sum_mask,period_ns,11.574
-irf_top_sum_mask,power_mw,200.217
-irf_top_sum_mask,setup_slack_ns,3.48466
+irf_top_sum_mask,power_mw,200.188
+irf_top_sum_mask,setup_slack_ns,3.51887
 irf_top_sum_mask,synth_cells,15395
 irf_top_sum_mask,timed_endpoints,38344
-irf_top_sum_mask,wire_length_um,2.06866e+06
+irf_top_sum_mask,wire_length_um,2.06851e+06
 irf_top_108_clear,bench_cycles,51254
 irf_top_108_clear,bench_idle_end_ns,297061
 irf_top_108_clear,bench_idle_start_ns,19261
