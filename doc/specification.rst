@@ -114,8 +114,9 @@ back the history of an earlier one. The write-back of a bin reaches its
 SRAM 3 cycles after the read. Bins arrive one a cycle with alternating
 parity and the distance is odd, so in steady state the write-back lands in
 the bank that is not being read. An idle gap of odd length between sweeps
-breaks that phase. A write-back that meets a read on its bank therefore
-waits one cycle in a holding entry while the read goes ahead. The next
+breaks that phase. A write-back that meets a read or a mark (below) on its
+bank therefore waits one cycle in a holding entry while the slot goes
+ahead. The next
 cycle reads the other bank, so the held write always lands then, and it
 never meets a new write-back to the same bank. At most one bank holds a
 write at a time, so each bank has its own holding flag and the held word is
@@ -123,9 +124,15 @@ kept once for both. The odd-length drop keeps every run of bins even, so
 one entry is enough. An assertion in the partition checks that a new
 write-back never finds its bank's holding entry full.
 
-A missing bin is neither read nor written. Its history and tag stay as
-they were, so the next sweep finds the tag one sweep too old and treats the
-bin as stale.
+A missing bin is not read. Its slot marks the entry instead: it writes
+zero history and the previous sweep's number as the tag, and it has no
+write-back. The next sweep therefore finds the tag one sweep too old and
+treats the bin as stale, however many sweeps the bin has been missing.
+Every beat with ``valid`` low from bin 0 until the bin index would wrap
+past 4,095 is marked, the dropped bin and the beats after the sweep's end
+included. Those lie above the sweep's limit, so their marks change no
+result. A mark takes the bank that a read would have taken, so the
+schedule above is unchanged.
 
 Freshness
 ~~~~~~~~~
@@ -145,9 +152,9 @@ chain, with the partition clocks enabled for it. The timer sits in the top
 because a partition's clock stops between sweeps. From release 1.4 the
 108 MHz grade also clears the limit for the sweep after a ``CFG_CLEAR``
 (see History clear), which the radar sends when the range scale changes.
-Neither initialization contents nor a long standby can then make old
-history look fresh. The tag still catches a bin skipped inside a sweep, and aliases only
-if the same bin is skipped for 256 sweeps in a row.
+Together with the marks, a bin is fresh exactly when the previous sweep
+wrote it, so neither initialization contents, a long standby nor a bin
+missing for any number of sweeps can make old history look fresh.
 
 Ranking
 ~~~~~~~
@@ -1212,6 +1219,9 @@ four macros and the die sixteen.
    * - ``out_ready`` after the reset's release
      - 2,058 cycles
      - 1,034 cycles
+   * - last bin index that a mark can reach
+     - 4,095
+     - 2,047
 
 The standby timer raises ``ready`` 8 cycles after the partitions end their
 initialization, as in the product, and beats are decoded only from then
@@ -1223,7 +1233,7 @@ begins with bin 0 in bank 0, so the alternation of banks runs on across
 the boundary with no gap. The write-back of bin N - 1 reaches bank 1 three
 cycles after its read, in the cycle that reads bin 2 of the next sweep from
 bank 0. A gap of odd length breaks the phase as in the product, and the
-holding entry takes the write-back that meets a read on its bank. None of
+holding entry takes the write-back that meets a read or a mark on its bank. None of
 this depends on the number of bins, so the bank schedule is the product's.
 
 Header

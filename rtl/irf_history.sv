@@ -20,6 +20,9 @@ module irf_history (
   logic [10:0]  init_address;
   logic [11:0]  index_next;
   logic         read_request;
+  logic         in_sweep;
+  logic         sweep_open;
+  logic         mark_request;
   logic         valid_read;
   logic         first_read;
   logic [11:0]  sample_read;
@@ -59,9 +62,22 @@ module irf_history (
     end
   end
 
-  // bin index and read request
+  // bin index, read request and mark request
+  // a beat is in a sweep from its bin 0 until the index would wrap; a
+  // missing bin in a sweep is not read, and its slot writes the entry
+  // with the previous sweep's number, so that the next sweep finds it stale
   assign index_next = bin_first ? 12'd0 : index_read + 12'd1;
   assign read_request = bin_valid & ~init_active;
+  assign in_sweep = bin_first | (sweep_open & ~&index_read);
+  assign mark_request = in_sweep & ~bin_valid & ~init_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_open <= 1'b0;
+    end else begin
+      sweep_open <= in_sweep & ~init_active;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,6 +160,8 @@ module irf_history (
     .init_active   (init_active),
     .init_address  (init_address),
     .read_request  (read_request & ~index_next[0]),
+    .mark_request  (mark_request & ~index_next[0]),
+    .mark_tag      (previous_sweep),
     .read_address  (index_next[11:1]),
     .write_request (valid_stored & ~index_stored[0]),
     .write_address (index_stored[11:1]),
@@ -161,6 +179,8 @@ module irf_history (
     .init_active   (init_active),
     .init_address  (init_address),
     .read_request  (read_request & index_next[0]),
+    .mark_request  (mark_request & index_next[0]),
+    .mark_tag      (previous_sweep),
     .read_address  (index_next[11:1]),
     .write_request (valid_stored & index_stored[0]),
     .write_address (index_stored[11:1]),

@@ -7,6 +7,8 @@ module irf_history_bank (
   input  logic         init_active,
   input  logic [10:0]  init_address,
   input  logic         read_request,
+  input  logic         mark_request,
+  input  logic [7:0]   mark_tag,
   input  logic [10:0]  read_address,
   input  logic         write_request,
   input  logic [10:0]  write_address,
@@ -17,6 +19,7 @@ module irf_history_bank (
   output logic [127:0] read_data
 );
 
+  logic         slot_request;
   logic         hold_full;
   logic         port_enable;
   logic         port_write;
@@ -27,8 +30,11 @@ module irf_history_bank (
   logic [127:0] memory_data;
 
   // access arbitration
-  // a read always wins, and a write-back that meets one waits a cycle in the
-  // holding entry, because the next cycle never reads the same bank
+  // the bin slot, a read or a missing bin's mark, always wins, and a
+  // write-back that meets one waits a cycle in the holding entry, because the
+  // next cycle never uses the same bank for a slot
+  assign slot_request = read_request | mark_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_enable <= 1'b0;
@@ -36,9 +42,9 @@ module irf_history_bank (
       hold_full <= 1'b0;
       read_pending <= 1'b0;
     end else begin
-      port_enable <= init_active | read_request | hold_full | write_request;
-      port_write <= init_active | (~read_request & (hold_full | write_request));
-      hold_full <= write_request & read_request;
+      port_enable <= init_active | slot_request | hold_full | write_request;
+      port_write <= init_active | mark_request | (~read_request & (hold_full | write_request));
+      hold_full <= write_request & slot_request;
       read_pending <= port_enable & ~port_write;
     end
   end
@@ -46,7 +52,7 @@ module irf_history_bank (
   always_ff @(posedge clk) begin
     if (init_active) begin
       port_address <= init_address;
-    end else if (read_request) begin
+    end else if (slot_request) begin
       port_address <= read_address;
     end else if (hold_full) begin
       port_address <= held_address;
@@ -55,9 +61,12 @@ module irf_history_bank (
     end
   end
 
+  // a mark writes zero history and the given tag
   always_ff @(posedge clk) begin
     if (init_active) begin
       port_data <= '0;
+    end else if (mark_request) begin
+      port_data <= {mark_tag, 120'd0};
     end else if (hold_full) begin
       port_data <= held_data;
     end else begin
@@ -102,6 +111,6 @@ module irf_history_bank (
 
   // holding entry checks
   no_hold_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(write_request && hold_full));
-  no_hold_blocked : assert property (@(posedge clk) disable iff (!rst_n) !(read_request && hold_full));
+  no_hold_blocked : assert property (@(posedge clk) disable iff (!rst_n) !(slot_request && hold_full));
 
 endmodule
