@@ -82,35 +82,35 @@ proc new_cell {master name near connections} {
   return $inst
 }
 
-# the net of a source as it reaches a register's next-state gate, which may
-# be a buffered copy near the register
+# whether a net carries a source unchanged
 # The walk passes buffers and pairs of inverters, which timing repair
 # strings on long nets as well (release 1.5's base has a pair on the way to
-# header_enable).
+# header_enable, and the base of the freshness fix one on a packet word bit).
+proc carries {net source} {
+  set inverted 0
+  while {$net ne $source} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+  return [expr {!$inverted}]
+}
+
+# the net of a source as it reaches a register's next-state gate, which may
+# be a buffered copy near the register
 proc source_near {flop source} {
   set next [[driver_of [pin_net $flop D]] getInst]
   foreach iterm [$next getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set copy $net
-    set inverted 0
-    while {$net ne $source} {
-      set driver [driver_of $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set master [[[$driver getInst] getMaster] getName]
-      if {[string match sg13g2_inv_* $master]} {
-        set inverted [expr {!$inverted}]
-      } elseif {![string match sg13g2_buf_* $master]} {
-        break
-      }
-      set net [pin_net [$driver getInst] A]
-    }
-    if {$net eq $source && !$inverted} {
-      return $copy
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [carries [$iterm getNet] $source]} {
+      return [$iterm getNet]
     }
   }
   error "eco: [$source getName] does not reach [$flop getName]"
@@ -301,7 +301,7 @@ foreach iterm [$enable_next getITerms] {
   if {$source ne "NULL" && [string match sg13g2_nand3_* [[[$source getInst] getMaster] getName]]} {
     set nand [$source getInst]
     foreach input {A B C} {
-      if {[pin_net $nand $input] eq [net_named {u_input_register.packet_word[14]}]} {
+      if {[carries [pin_net $nand $input] [net_named {u_input_register.packet_word[14]}]]} {
         set control_write_n [$iterm getNet]
       }
     }
