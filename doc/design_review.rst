@@ -32,8 +32,10 @@ column names the testbench run (``+test=NAME``) or flow step that covers it.
      - serious
      - A bin is fresh only if its tag is the previous sweep's number and its
        index is below the previous sweep's limit. The limit is cleared at
-       reset and by the standby clear.
-     - ``standby``
+       reset and by the standby clear. A missing bin's slot writes its
+       entry with the previous sweep's number, so a bin skipped for any
+       number of sweeps, or since reset, is stale.
+     - ``standby``, ``alias``
    * - R3
      - The alignment buffer was written only during a sweep, so bins taken
        from beats before a header read stale or never-written rows.

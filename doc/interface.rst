@@ -73,7 +73,8 @@ Top ports
      - out
      - 4
      - Bit c is high when carrier c's bin was missing. Its value field is
-       then zero and it adds nothing to the sum.
+       then zero and it adds nothing to the sum. Zero while ``out_valid`` is
+       low.
    * - ``out_data[63:0]``
      - out
      - 64
@@ -115,7 +116,7 @@ the same beat are ordinary samples.
    * - 2
      - ``HDR_ORDER``
      - Second header word. Bits 2j+1 to 2j give the carrier fired in
-       slot j.
+       slot j. Bits 12 to 8 are ignored.
    * - 3
      - ``HDR_OFFSET``
      - Third to sixth header words, for slots 0, 1, 2 and 3 in that order.
@@ -123,10 +124,11 @@ the same beat are ordinary samples.
        12 to 7 are ignored.
    * - 4
      - ``CFG_THRESHOLD``
-     - Bits 11 to 0 give the replacement threshold.
+     - Bits 11 to 0 give the replacement threshold. Bit 12 is ignored.
    * - 5
      - ``CFG_RANK``
-     - Bits 3 to 0 give the rank K, 1 to ``WINDOW``.
+     - Bits 3 to 0 give the rank K, 1 to ``WINDOW``. Bits 12 to 4 are
+       ignored.
    * - 6
      - ``CFG_CONTROL``
      - Bit 0 enables the filter. Bits 4 to 1 give ``sum_exclude[3:0]``
@@ -224,6 +226,11 @@ then passes every sample unchanged and restarts its history. Software that
 never sent type 7 sees no change. The 86.4 MHz grade keeps the old
 behaviour.
 
+The 86.4 MHz grade has no ``CFG_CLEAR``. After a range change the radar
+sends one sweep with offsets 0 and ``in_valid`` low on every beat from its
+trigger to its end, so that every bin of it is missing. This clears the
+limit, so the sweep after it finds every bin stale.
+
 Timing at the ports
 -------------------
 
@@ -236,8 +243,8 @@ before ``out_ready`` rose, is missing.
 
 A sweep holds bins 0 to N - 1 and no gap is needed between sweeps. A
 trigger T0' before T0 + N ends the current sweep after M = T0' - T0 bins.
-When M is odd, bin M - 1 is reported missing and its history is left
-untouched.
+When M is odd, bin M - 1 is reported missing and is not read, and its
+history entry is marked stale like that of any missing bin.
 
 When requests meet
 ------------------
