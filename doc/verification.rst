@@ -26,10 +26,14 @@ Testbench runs
      - 30,000 cycles of noise-level samples with ``in_valid`` high and no
        headers. Gives the idle activity for power.
    * - ``standby``
-     - 256 sweeps after reset with bins 1 to 6 missing, then the sweep at
-       the aliasing number, a 256-sweep range change, a 70,000-cycle idle
-       that keeps history, and a standby of 2^20 + 5,000 cycles after which
-       every bin is stale.
+     - 256 sweeps after reset with bins 1 to 6 missing, then a 4,096-bin
+       sweep whose previous sweep number equals the initialization tag. Bins
+       1 to 6 are stale in it and every bin is fresh in the sweep after. Then
+       a 256-sweep range change, a 70,000-cycle idle that keeps history, and
+       a standby of 2^20 + 5,000 cycles after which every bin is stale. After
+       a second reset, 256 sweeps of 16 bins and one of 512, whose bins 16 to
+       511 are stale, and a 4,096-bin sweep that is fresh in bins 0 to 511
+       only.
    * - ``early``
      - Sweeps cut at odd and even lengths with no idle beat, triggers 16
        beats apart (accepted) and 15 apart (rejected), idle gaps of 1 to
@@ -57,9 +61,16 @@ Testbench runs
    * - ``alias``
      - Two bins, one in each bank, missing for exactly 256 sweeps in a row
        and two others for 255, with rank 1, threshold 0, an old history of
-       100 and a new sample of 4,000. After 256 sweeps the 8-bit tag
-       aliases and the old history counts as fresh, so the sample is
-       replaced by 100. After 255 the bins are stale and 4,000 passes.
+       100 and a new sample of 4,000. All four come back stale and 4,000
+       passes. The next sweep brings 4,000 again, which passes because the
+       history restarted at 4,000. After a 3-cycle reset, at the reset
+       settings, 262 back-to-back 512-bin sweeps of own echoes (300 to
+       2,500, moving by at most 2 a sweep) with bins 0 to 39 missing in the
+       first 256. Bins 0 to 39 are stale in sweep 257. After another reset,
+       255 sweeps of 16 bins, a 4,096-bin sweep with bins 16 to 4,089
+       missing, and a second 4,096-bin sweep in which those bins are stale.
+       No echo is replaced, and every present bin leaves with the echo it
+       came in with.
    * - ``collision +offset=0``
      - A header whose trigger lands exactly in the cycle of the standby
        clear, 2^20 cycles after the last accepted trigger. The clear still
@@ -68,9 +79,9 @@ Testbench runs
        trigger K cycles from the clear (-2 to +2 were run once).
 
 All twelve runs take about 30 s in the simulator that the sign-off uses,
-of which the standby and collision runs take about 20 s and 10 s. Twelve
-is the most runs that the sign-off's design check allows, so the other
-collision offsets are not in the list.
+of which the standby, collision and alias runs take about 11 s, 10 s and
+2 s. Twelve is the most runs that the sign-off's design check allows, so
+the other collision offsets are not in the list.
 
 Project checks
 --------------
@@ -737,10 +748,11 @@ from the RTL patch.
        (1,034).
      - The longest sweep and the ready delay are set in one place.
    * - ``tb/irf_tests.sv``
-     - ``workload``, ``standby`` and ``early`` run their full-length sweeps
-       at ``LONGEST_SWEEP``, and their freshness ranges end at
-       ``LONGEST_SWEEP`` - 1. The odd early ends of ``early`` come after
-       1,953 bins and drop bin 1,952.
+     - ``workload``, ``standby``, ``early`` and ``alias`` run their
+       full-length sweeps at ``LONGEST_SWEEP``, and their freshness ranges
+       end at ``LONGEST_SWEEP`` - 1. The odd early ends of ``early`` come
+       after 1,953 bins and drop bin 1,952. The long gap of ``alias`` covers
+       bins 16 to 2,041.
      - A 4,096-bin header is rejected by the derivative.
    * - ``tb/irf_tests.sv``
      - ``random`` draws lengths up to ``LONGEST_SWEEP``.

@@ -86,7 +86,7 @@ package irf_model;
 
     // partitions
     bit [11:0] history[4][BINS][DEPTH];
-    bit [7:0]  tag[4][BINS];
+    int        written_in[4][BINS];
     int        sweep_number[4];
     int        limit[4];
     int        highest[4];
@@ -128,7 +128,7 @@ package irf_model;
         limit[c] = 0;
         highest[c] = 0;
         for (int b = 0; b < BINS; b++) begin
-          tag[c][b] = '0;
+          written_in[c][b] = -1;
           for (int i = 0; i < DEPTH; i++)
             history[c][b][i] = '0;
         end
@@ -327,12 +327,11 @@ package irf_model;
 
     function void filter(int carrier, int bin, bit [11:0] sample, config_t settings,
                          output bit [11:0] filtered, output bit fresh, output bit replaced);
-      bit [7:0] number;
-      int       ranked[WINDOW];
-      int       selected;
+      int ranked[WINDOW];
+      int selected;
 
-      number = 8'(sweep_number[carrier]);
-      fresh = (tag[carrier][bin] == 8'(number - 8'd1)) && (bin < limit[carrier]);
+      // fresh only if the previous sweep wrote the bin, however many sweeps it was missing before
+      fresh = (written_in[carrier][bin] == sweep_number[carrier] - 1) && (bin < limit[carrier]);
       filtered = sample;
       replaced = 0;
 
@@ -365,7 +364,7 @@ package irf_model;
 
       if (replaced)
         replaced_total[carrier]++;
-      tag[carrier][bin] = number;
+      written_in[carrier][bin] = sweep_number[carrier];
       if (bin + 1 > highest[carrier])
         highest[carrier] = bin + 1;
     endfunction

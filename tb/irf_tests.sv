@@ -9,7 +9,7 @@ package irf_tests;
   localparam int PLANS_KEPT = 6;
   localparam int FLAW_KINDS = 25;
 
-  typedef enum int {DATA_NOISE, DATA_RANDOM, DATA_SCENE} data_mode_t;
+  typedef enum int {DATA_NOISE, DATA_RANDOM, DATA_SCENE, DATA_ECHO} data_mode_t;
   typedef enum int {FLAW_NONE, FLAW_INVALID, FLAW_PACKET} flaw_t;
 
   typedef struct packed {
@@ -72,6 +72,7 @@ package irf_tests;
     bit [4095:0] fresh_map[longint];
     bit [4095:0] missing_map[longint];
     bit [4095:0] replaced_map[longint];
+    bit [4095:0] altered_map[longint];
     int          replaced_count[longint];
     int          bin_count[int];
 
@@ -215,17 +216,27 @@ package irf_tests;
       return (value > 4095) ? 4095 : value;
     endfunction
 
+    // an own echo at a fixed level of 300 to 2,498 for each carrier and bin, which moves by at most 2 from
+    // sweep to sweep, so that it is never replaced. Runs with echoes keep every offset at 0, so that a compared
+    // bin's sample follows from its bin and its trigger.
+    function int echo_sample(int carrier, int bin, longint trigger);
+      return 300 + int'(mix(carrier, bin) % 2199) + int'(mix(carrier + 4, bin ^ int'(trigger)) % 3);
+    endfunction
+
     function int lane_sample(longint t, int slot);
       case (data_mode)
         DATA_RANDOM: return below(4096);
-        DATA_SCENE: begin
+        DATA_SCENE, DATA_ECHO: begin
           for (int k = plans.size() - 1; k >= 0; k--) begin
             longint start;
+            int     carrier;
 
             start = plans[k].trigger - longint'(plans[k].offsets[7*slot +: 7]);
+            carrier = int'(plans[k].order[2*slot +: 2]);
             if (t >= start) begin
               if (t - start < plans[k].length)
-                return scene_sample(int'(plans[k].order[2*slot +: 2]), int'(t - start));
+                return (data_mode == DATA_ECHO) ? echo_sample(carrier, int'(t - start), plans[k].trigger)
+                                                : scene_sample(carrier, int'(t - start));
               break;
             end
           end
@@ -270,11 +281,15 @@ package irf_tests;
 
         key = longint'(expected.sweep) * 4 + c;
         if (!fresh_map.exists(key)) begin
+          altered_map[key] = '0;
           fresh_map[key] = '0;
           missing_map[key] = '0;
           replaced_map[key] = '0;
           replaced_count[key] = 0;
         end
+        if (data_mode == DATA_ECHO && !expected.missing[c])
+          altered_map[key][expected.bin] = expected.value[c] != 12'(echo_sample(c, expected.bin,
+                                                                                   expected.beat - expected.bin));
         fresh_map[key][expected.bin] = expected.fresh[c];
         missing_map[key][expected.bin] = expected.missing[c];
         replaced_map[key][expected.bin] = expected.replaced[c];
@@ -438,6 +453,13 @@ package irf_tests;
       return replaced_map.exists(key) ? replaced_map[key] : '0;
     endfunction
 
+    function bit [4095:0] altered_of(int sweep_index, int carrier);
+      longint key;
+
+      key = longint'(sweep_index) * 4 + carrier;
+      return altered_map.exists(key) ? altered_map[key] : '0;
+    endfunction
+
     function int replaced_of(int sweep_index, int carrier);
       longint key;
 
@@ -472,6 +494,18 @@ package irf_tests;
       total = bin_count.exists(sweep_index) ? bin_count[sweep_index] : 0;
       if (total != count)
         fail($sformatf("scenario %s: sweep %0d has %0d bins, not %0d", what, sweep_index, total, count));
+    endfunction
+
+    // every present bin of every carrier leaves with the echo it came in with
+    function void expect_unchanged(int sweep_index, int low, int high, string what);
+      if (!bin_count.exists(sweep_index)) begin
+        fail($sformatf("scenario %s: sweep %0d has no bins", what, sweep_index));
+        return;
+      end
+      for (int c = 0; c < 4; c++)
+        if (count_range(altered_of(sweep_index, c), low, high) != 0)
+          fail($sformatf("scenario %s: sweep %0d carrier %0d has %0d bins in %0d to %0d changed", what,
+                         sweep_index, c, count_range(altered_of(sweep_index, c), low, high), low, high));
     endfunction
 
     function void expect_tallies();
@@ -559,11 +593,11 @@ package irf_tests;
     endtask
 
     task test_standby();
-      int alias_sweep;
+      int wrap_sweep;
       int change_sweep;
       int below_sweep;
       int standby_sweep;
-      int second_alias_sweep;
+      int second_wrap_sweep;
 
       watchdog_cycles = 1200000;
       power_on(4);
@@ -572,14 +606,14 @@ package irf_tests;
       next_trigger = next_beat + 6;
 
       // previous sweep number equal to the initialization tag
-      // bins 1 to 6 are missing from reset on, so the alias sweep finds them fresh with the initialization
-      // contents. At rank WINDOW - 1 any history bit that initialization left set changes the output.
+      // Bins 1 to 6 are missing from reset on, so they stay stale. At rank WINDOW - 1 a bin ranked against the
+      // initialization contents would also show any history bit that initialization left set.
       repeat (255)
         sweep_with_hole(16);
       sweep_with_hole(512);
       plan_packet(next_beat + 100, packet(TYPE_RANK, WINDOW - 1));
       random_sweep(4096, 4096);
-      alias_sweep = last_sweep;
+      wrap_sweep = last_sweep;
       plan_packet(next_beat + 100, packet(TYPE_RANK, 1));
       random_sweep(4096, 4096);
 
@@ -597,11 +631,14 @@ package irf_tests;
       random_sweep(4096, 4096);
       drain();
 
-      expect_fresh(alias_sweep, 0, 511, 512, "alias with the initialization tag");
-      for (int s = alias_sweep - 256; s < alias_sweep; s++)
+      for (int s = wrap_sweep - 256; s < wrap_sweep; s++)
         for (int c = 0; c < 4; c++)
-          expect_missing_one(s, c, 1, 6, 6, "initialization contents");
-      expect_fresh(alias_sweep, 512, 4095, 0, "alias with the initialization tag");
+          expect_missing_one(s, c, 1, 6, 6, "bins missing since reset");
+      expect_fresh(wrap_sweep, 0, 511, 506, "bins missing since reset");
+      for (int c = 0; c < 4; c++)
+        expect_fresh_one(wrap_sweep, c, 1, 6, 0, "bins missing since reset");
+      expect_fresh(wrap_sweep, 512, 4095, 0, "bins missing since reset");
+      expect_fresh(wrap_sweep + 1, 0, 4095, 4096, "bins restarted");
       expect_fresh(change_sweep, 0, 511, 512, "range change of 256 sweeps");
       expect_fresh(change_sweep, 512, 4095, 0, "range change of 256 sweeps");
       expect_fresh(below_sweep, 0, 4095, 4096, "idle below the standby time");
@@ -610,18 +647,20 @@ package irf_tests;
       if (model.standby_clears != 1)
         fail($sformatf("scenario standby: %0d standby clears", model.standby_clears));
 
-      // one sweep later in the tag sequence
+      // one sweep later in the tag sequence, with bins 16 to 511 never written since reset
       reset_and_wait(4);
       configure_min_filter();
       next_trigger = next_beat + 6;
       short_sweeps(257);
       random_sweep(4096, 4096);
-      second_alias_sweep = last_sweep;
+      second_wrap_sweep = last_sweep;
       random_sweep(4096, 4096);
       drain();
 
-      expect_fresh(second_alias_sweep, 0, 511, 512, "second alias position");
-      expect_fresh(second_alias_sweep, 512, 4095, 0, "second alias position");
+      expect_fresh(second_wrap_sweep - 1, 0, 15, 16, "bins above the short sweeps");
+      expect_fresh(second_wrap_sweep - 1, 16, 511, 0, "bins above the short sweeps");
+      expect_fresh(second_wrap_sweep, 0, 511, 512, "one sweep later");
+      expect_fresh(second_wrap_sweep, 512, 4095, 0, "one sweep later");
       expect_tallies();
     endtask
 
@@ -803,8 +842,7 @@ package irf_tests;
       sweep(1024, 1024, order, offsets);
       sweep(1024, 1024, order, offsets);
 
-      // bins 2 to 9 missing for exactly 128 sweeps in a row, below the limit of 16, are stale, because the
-      // 8-bit tag aliases only after 256
+      // bins 2 to 9 missing for exactly 128 sweeps in a row, below the limit of 16, are stale
       sweep(512, 16, order, offsets_of(0, 0, 0, 0));
       repeat (128) begin
         sweep(512, 16, order, offsets_of(0, 0, 0, 0));
@@ -1177,22 +1215,20 @@ package irf_tests;
         lane_plan[beat * 4 + j] = 12'(value);
     endfunction
 
-    // the 8-bit tag aliases only if the same bin is skipped for 256 sweeps in a row (specification,
-    // freshness): bins missing for exactly 256 sweeps come back fresh with the history of the sweep before
-    // the gap, bins missing for 255 sweeps come back stale. Rank 1 and threshold 0 with a low old history
-    // and a high new sample make the two outcomes differ at the ports: replaced by the old 100 or passed.
-    // Sweeps are cut after 16 bins, and bins 10 to 15 share their beats with the next header's words.
-    task test_alias();
+    // Bins missing for 256 sweeps in a row come back stale like those missing for 255, however the partition
+    // numbers its sweeps. Rank 1 and threshold 0 with a low old history and a high new sample make a fresh bin
+    // and a stale one differ at the ports: replaced by the old 100 or passed. Sweeps are cut after 16 bins, and
+    // bins 10 to 15 share their beats with the next header's words.
+    task missing_256_sweeps();
       bit [7:0]  order;
       bit [27:0] offsets;
-      int        aliased[2] = '{4, 7};
-      int        stale[2] = '{5, 8};
+      int        gap_256[2] = '{4, 7};
+      int        gap_255[2] = '{5, 8};
       int        written;
-      int        back_stale;
-      int        back_aliased;
+      int        back_255;
+      int        back_256;
       longint    trigger;
 
-      watchdog_cycles = 20000;
       power_on(4);
       data_mode = DATA_RANDOM;
       configure_min_filter();
@@ -1202,64 +1238,155 @@ package irf_tests;
 
       // the sweep before the gap writes the four bins with sample 100 into all ten history entries
       trigger = next_trigger;
-      foreach (aliased[k])
-        plan_lanes(trigger + aliased[k], 100);
-      foreach (stale[k])
-        plan_lanes(trigger + stale[k], 100);
+      foreach (gap_256[k])
+        plan_lanes(trigger + gap_256[k], 100);
+      foreach (gap_255[k])
+        plan_lanes(trigger + gap_255[k], 100);
       sweep(512, 16, order, offsets);
       written = last_sweep;
 
-      // 255 sweeps with all four bins missing, then one with only the aliased pair missing
+      // 255 sweeps with all four bins missing, then one with only the pair for 256 missing
       repeat (256) begin
         trigger = next_trigger;
-        foreach (aliased[k])
-          plan_invalid(trigger + aliased[k]);
+        foreach (gap_256[k])
+          plan_invalid(trigger + gap_256[k]);
         if (last_sweep - written < 255) begin
-          foreach (stale[k])
-            plan_invalid(trigger + stale[k]);
+          foreach (gap_255[k])
+            plan_invalid(trigger + gap_255[k]);
         end else begin
-          foreach (stale[k])
-            plan_lanes(trigger + stale[k], 4000);
+          foreach (gap_255[k])
+            plan_lanes(trigger + gap_255[k], 4000);
         end
         sweep(512, 16, order, offsets);
       end
-      back_stale = last_sweep;
+      back_255 = last_sweep;
 
-      // all bins present again
+      // all bins present again, then 4,000 once more, which rank 1 passes only on a history restarted at 4,000
       trigger = next_trigger;
-      foreach (aliased[k])
-        plan_lanes(trigger + aliased[k], 4000);
+      foreach (gap_256[k])
+        plan_lanes(trigger + gap_256[k], 4000);
       sweep(512, 16, order, offsets);
-      back_aliased = last_sweep;
+      back_256 = last_sweep;
+      trigger = next_trigger;
+      foreach (gap_256[k])
+        plan_lanes(trigger + gap_256[k], 4000);
       sweep(512, 512, order, offsets);
       drain();
 
-      if (back_stale - written != 256 || back_aliased - written != 257)
-        fail($sformatf("bench plan: sweeps %0d %0d %0d", written, back_stale, back_aliased));
+      if (back_255 - written != 256 || back_256 - written != 257)
+        fail($sformatf("bench plan: sweeps %0d %0d %0d", written, back_255, back_256));
       for (int c = 0; c < 4; c++) begin
-        for (int s = written + 1; s <= back_stale; s++) begin
-          foreach (aliased[k])
-            expect_missing_one(s, c, aliased[k], aliased[k], 1, "missing for 256 sweeps");
-          if (s < back_stale)
-            foreach (stale[k])
-              expect_missing_one(s, c, stale[k], stale[k], 1, "missing for 255 sweeps");
+        for (int s = written + 1; s <= back_255; s++) begin
+          foreach (gap_256[k])
+            expect_missing_one(s, c, gap_256[k], gap_256[k], 1, "missing for 256 sweeps");
+          if (s < back_255)
+            foreach (gap_255[k])
+              expect_missing_one(s, c, gap_255[k], gap_255[k], 1, "missing for 255 sweeps");
         end
-        foreach (stale[k]) begin
-          expect_missing_one(back_stale, c, stale[k], stale[k], 0, "back after 255 sweeps");
-          expect_fresh_one(back_stale, c, stale[k], stale[k], 0, "back after 255 sweeps");
-          if (replaced_bins_of(back_stale, c)[stale[k]])
-            fail($sformatf("scenario back after 255 sweeps: carrier %0d bin %0d replaced", c, stale[k]));
+        foreach (gap_255[k]) begin
+          expect_missing_one(back_255, c, gap_255[k], gap_255[k], 0, "back after 255 sweeps");
+          expect_fresh_one(back_255, c, gap_255[k], gap_255[k], 0, "back after 255 sweeps");
+          if (replaced_bins_of(back_255, c)[gap_255[k]])
+            fail($sformatf("scenario back after 255 sweeps: carrier %0d bin %0d replaced", c, gap_255[k]));
         end
-        expect_fresh_one(back_stale, c, 0, 15, 12, "back after 255 sweeps");
-        foreach (aliased[k]) begin
-          expect_missing_one(back_aliased, c, aliased[k], aliased[k], 0, "back after 256 sweeps");
-          expect_fresh_one(back_aliased, c, aliased[k], aliased[k], 1, "back after 256 sweeps");
-          if (!replaced_bins_of(back_aliased, c)[aliased[k]])
-            fail($sformatf("scenario back after 256 sweeps: carrier %0d bin %0d not replaced", c, aliased[k]));
+        expect_fresh_one(back_255, c, 0, 15, 12, "back after 255 sweeps");
+        foreach (gap_256[k]) begin
+          expect_missing_one(back_256, c, gap_256[k], gap_256[k], 0, "back after 256 sweeps");
+          expect_fresh_one(back_256, c, gap_256[k], gap_256[k], 0, "back after 256 sweeps");
+          if (replaced_bins_of(back_256, c)[gap_256[k]])
+            fail($sformatf("scenario back after 256 sweeps: carrier %0d bin %0d replaced", c, gap_256[k]));
+          expect_fresh_one(back_256 + 1, c, gap_256[k], gap_256[k], 1, "history restarted");
+          if (replaced_bins_of(back_256 + 1, c)[gap_256[k]])
+            fail($sformatf("scenario history restarted: carrier %0d bin %0d replaced", c, gap_256[k]));
         end
-        expect_fresh_one(back_aliased, c, 0, 15, 16, "back after 256 sweeps");
-        expect_fresh_one(back_aliased + 1, c, 0, 15, 16, "after the alias");
+        expect_fresh_one(back_256, c, 0, 15, 14, "back after 256 sweeps");
+        expect_fresh_one(back_256 + 1, c, 0, 15, 16, "history restarted");
       end
+    endtask
+
+    // Own echoes in 262 back-to-back sweeps at the reset settings (threshold 64, rank 6), with bins 0 to 39
+    // missing from reset on for 256 sweeps. In sweep 257 the previous sweep's 8-bit number is the initialization
+    // tag again, and no echo may be ranked against the zeros of initialization. Beats outside a sweep carry noise
+    // of 0 to 30.
+    task echoes_from_reset();
+      int first;
+
+      reset_and_wait(3);
+      data_mode = DATA_ECHO;
+      noise_floor = 0;
+      noise_span = 31;
+      next_trigger = next_beat + 6;
+      for (int k = 0; k < 262; k++) begin
+        longint trigger;
+
+        trigger = next_trigger;
+        sweep(512, 512, random_order(), offsets_of(0, 0, 0, 0));
+        if (k == 0)
+          first = last_sweep;
+        if (k < 256)
+          for (int bin = 0; bin < 40; bin++)
+            plan_invalid(trigger + bin);
+      end
+      drain();
+
+      for (int k = 0; k < 262; k++) begin
+        expect_replaced(first + k, 0, "own echoes");
+        expect_unchanged(first + k, 0, 511, "own echoes");
+        for (int c = 0; c < 4; c++) begin
+          expect_missing_one(first + k, c, 0, 39, (k < 256) ? 40 : 0, "bins 0 to 39");
+          expect_missing_one(first + k, c, 40, 511, 0, "bins 40 to 511");
+        end
+      end
+      expect_fresh(first, 0, 511, 0, "first sweep after reset");
+      expect_fresh(first + 1, 40, 511, 472, "bins 40 to 511");
+      expect_fresh(first + 256, 0, 39, 0, "bins 0 to 39 never written since reset");
+      expect_fresh(first + 256, 40, 511, 472, "bins 40 to 511");
+      for (int k = 257; k < 262; k++)
+        expect_fresh(first + k, 0, 511, 512, "bins 0 to 39 written again");
+    endtask
+
+    // A 4,096-bin sweep after 255 sweeps of 16 bins from reset, with bins 16 to 4,089 missing, then a second
+    // 4,096-bin sweep whose previous sweep number is the initialization tag. Bins 4,090 to 4,095 carry the next
+    // header's words. At the reset settings an echo ranked against the zeros of initialization leaves as 0.
+    task long_sweep_from_reset();
+      int     gap_sweep;
+      longint trigger;
+
+      reset_and_wait(3);
+      data_mode = DATA_ECHO;
+      next_trigger = next_beat + 6;
+      repeat (255)
+        sweep(512, 16, random_order(), offsets_of(0, 0, 0, 0));
+      trigger = next_trigger;
+      sweep(4096, 4096, random_order(), offsets_of(0, 0, 0, 0));
+      gap_sweep = last_sweep;
+      for (longint beat = trigger + 16; beat < trigger + 4090; beat++)
+        plan_invalid(beat);
+      sweep(4096, 4096, random_order(), offsets_of(0, 0, 0, 0));
+      drain();
+
+      for (int s = gap_sweep - 255; s <= gap_sweep + 1; s++) begin
+        expect_replaced(s, 0, "own echoes");
+        expect_unchanged(s, 0, 4095, "own echoes");
+      end
+      for (int c = 0; c < 4; c++) begin
+        expect_missing_one(gap_sweep, c, 16, 4089, 4074, "long gap");
+        expect_missing_one(gap_sweep, c, 0, 4095, 4074, "long gap");
+        expect_missing_one(gap_sweep + 1, c, 0, 4095, 0, "sweep after the long gap");
+      end
+      expect_bins(gap_sweep, 4096, "long gap");
+      expect_fresh(gap_sweep, 0, 4095, 16, "long gap");
+      expect_bins(gap_sweep + 1, 4096, "sweep after the long gap");
+      expect_fresh(gap_sweep + 1, 16, 4089, 0, "bins never written since reset");
+      expect_fresh(gap_sweep + 1, 0, 15, 16, "sweep after the long gap");
+      expect_fresh(gap_sweep + 1, 4090, 4095, 6, "sweep after the long gap");
+    endtask
+
+    task test_alias();
+      watchdog_cycles = 170000;
+      missing_256_sweeps();
+      echoes_from_reset();
+      long_sweep_from_reset();
       expect_tallies();
     endtask
 

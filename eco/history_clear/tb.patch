@@ -24,9 +24,9 @@
    localparam int FLAW_KINDS = 25;
 +  localparam int CHANGED_FLOOR = 256;
  
-   typedef enum int {DATA_NOISE, DATA_RANDOM, DATA_SCENE} data_mode_t;
+   typedef enum int {DATA_NOISE, DATA_RANDOM, DATA_SCENE, DATA_ECHO} data_mode_t;
    typedef enum int {FLAW_NONE, FLAW_INVALID, FLAW_PACKET} flaw_t;
-@@ -82,6 +83,11 @@
+@@ -83,6 +84,11 @@
      bit [3:0]    exclude_of_sweep[int];
      bit          exclude_varied[int];
  
@@ -38,7 +38,7 @@
      function new();
        model = new();
        test_name = "";
-@@ -271,9 +277,38 @@
+@@ -282,9 +288,38 @@
        end
      endfunction
  
@@ -77,15 +77,15 @@
        for (int c = 0; c < 4; c++) begin
          longint key;
  
-@@ -284,6 +319,7 @@
+@@ -296,6 +331,7 @@
            replaced_map[key] = '0;
            replaced_count[key] = 0;
            excluded_map[key] = '0;
 +          changed_count[key] = 0;
          end
-         fresh_map[key][expected.bin] = expected.fresh[c];
-         missing_map[key][expected.bin] = expected.missing[c];
-@@ -292,6 +328,8 @@
+         if (data_mode == DATA_ECHO && !expected.missing[c])
+           altered_map[key][expected.bin] = expected.value[c] != 12'(echo_sample(c, expected.bin,
+@@ -307,6 +343,8 @@
            replaced_count[key]++;
          excluded_map[key][expected.bin] = expected.exclude[c] && !expected.missing[c]
                                             && expected.value[c] != '0;
@@ -94,7 +94,7 @@
        end
        if (!bin_count.exists(expected.sweep)) begin
          bin_count[expected.sweep] = 0;
-@@ -554,6 +592,41 @@
+@@ -588,6 +626,41 @@
        return {TYPE_CONTROL, ignored, exclude, enable};
      endfunction
  
@@ -136,7 +136,7 @@
      task configure_min_filter();
        send_packet(packet(TYPE_RANK, 1));
        send_packet(packet(TYPE_THRESHOLD, 0));
-@@ -1021,7 +1094,7 @@
+@@ -1059,7 +1132,7 @@
        plan_packet(next_beat + 22, packet(3'd7, 13'h1FFF));
        plan_packet(next_beat + 23, packet(TYPE_RANK, 13));
        plan_packet(next_beat + 24, packet(TYPE_RANK, 14));
@@ -145,7 +145,7 @@
        random_sweep(512, 512 + 300);
        sweeps[11] = last_sweep;
  
-@@ -1058,7 +1131,8 @@
+@@ -1096,7 +1169,8 @@
        expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
        expect_replaced(sweeps[9], 1, "writes before the header");
        expect_replaced(sweeps[10], 1, "packets inside a header discarded");
@@ -155,7 +155,7 @@
        expect_replaced(sweeps[13], 1, "after malformed headers");
        expect_replaced(sweeps[14], 1, "threshold 0 rank 6");
        expect_tallies();
-@@ -1188,6 +1262,16 @@
+@@ -1226,6 +1300,16 @@
        wait_ready();
  
        // a rejection decided just before the reset, and one just before that shows
@@ -172,7 +172,7 @@
        send_packet(packet(3'd7, 0));
        start_reset(3);
        wait_ready();
-@@ -1195,7 +1279,6 @@
+@@ -1233,7 +1317,6 @@
        idle(1);
        start_reset(3);
        wait_ready();
@@ -180,7 +180,7 @@
  
        // alone while idle, longer than the minimum, and again during initialization
        idle(100);
-@@ -1623,6 +1706,555 @@
+@@ -1750,6 +1833,555 @@
                 write_beat, write_beat - since, since, model.standby_clears - clears);
      endtask
  
@@ -736,7 +736,7 @@
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1639,6 +2271,12 @@
+@@ -1766,6 +2398,12 @@
          "exclude": test_exclude();
          "exclude_timing": test_exclude_timing();
          "exclude_standby": test_exclude_standby();

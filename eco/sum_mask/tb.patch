@@ -22,7 +22,7 @@
  
      // stimulus plan
      bit [15:0]       packet_plan[longint];
-@@ -75,6 +77,11 @@
+@@ -76,6 +78,11 @@
      int          replaced_count[longint];
      int          bin_count[int];
  
@@ -34,7 +34,7 @@
      function new();
        model = new();
        test_name = "";
-@@ -93,6 +100,8 @@
+@@ -94,6 +101,8 @@
        hook_length = 512;
        hook_order = 8'hE4;
        hook_offsets = '0;
@@ -43,14 +43,15 @@
        data_mode = DATA_NOISE;
        noise_floor = 150;
        noise_span = 60;
-@@ -274,16 +283,24 @@
+@@ -286,6 +295,7 @@
            missing_map[key] = '0;
            replaced_map[key] = '0;
            replaced_count[key] = 0;
 +          excluded_map[key] = '0;
          end
-         fresh_map[key][expected.bin] = expected.fresh[c];
-         missing_map[key][expected.bin] = expected.missing[c];
+         if (data_mode == DATA_ECHO && !expected.missing[c])
+           altered_map[key][expected.bin] = expected.value[c] != 12'(echo_sample(c, expected.bin,
+@@ -295,10 +305,17 @@
          replaced_map[key][expected.bin] = expected.replaced[c];
          if (expected.replaced[c])
            replaced_count[key]++;
@@ -69,7 +70,7 @@
      endfunction
  
      // waiting
-@@ -503,6 +520,40 @@
+@@ -537,6 +554,40 @@
                         what, sweep_index, carrier, total, low, high, count));
      endfunction
  
@@ -110,7 +111,7 @@
      task configure_min_filter();
        send_packet(packet(TYPE_RANK, 1));
        send_packet(packet(TYPE_THRESHOLD, 0));
-@@ -933,7 +984,9 @@
+@@ -971,7 +1022,9 @@
        plan_packet(next_beat + 300, packet(TYPE_CONTROL, 0));
        random_sweep(512, 512);
        sweeps[6] = last_sweep;
@@ -121,7 +122,7 @@
        random_sweep(512, 512);
        sweeps[7] = last_sweep;
  
-@@ -1001,6 +1054,7 @@
+@@ -1039,6 +1092,7 @@
        expect_replaced(sweeps[6], 0, "filter disabled");
        expect_fresh(sweeps[7], 0, 511, 512, "history kept while disabled");
        expect_replaced(sweeps[7], 1, "filter enabled again");
@@ -129,7 +130,7 @@
        expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
        expect_replaced(sweeps[9], 1, "writes before the header");
        expect_replaced(sweeps[10], 1, "packets inside a header discarded");
-@@ -1310,6 +1364,265 @@
+@@ -1437,6 +1491,265 @@
                 model.standby_clears);
      endtask
  
@@ -395,7 +396,7 @@
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1323,6 +1636,9 @@
+@@ -1450,6 +1763,9 @@
          "resets": test_resets();
          "alias": test_alias();
          "collision": test_collision();
