@@ -44,7 +44,9 @@ Testbench runs
    * - ``missing``
      - Missing bin 0 on one and on all carriers, holes and bursts, bins
        above the last missing range kept fresh, a bin missing for 128
-       sweeps in a row.
+       sweeps in a row. Bins 0 and 1 missing after a gap of one beat, whose
+       marks meet the held write-backs of bins 510 and 511 of the sweep
+       before. Bins 510 and 511 must then be fresh and replaced.
    * - ``config``
      - Writes in mid-sweep, on the trigger beat and just after it,
        thresholds 0 and 4,095, ranks 0, 12 and 15 rejected, every kind of

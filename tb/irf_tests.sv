@@ -796,6 +796,7 @@ package irf_tests;
       int        no_first;
       int        skipped;
       int        after_skip;
+      int        marked;
       longint    trigger;
 
       watchdog_cycles = 40000;
@@ -852,6 +853,21 @@ package irf_tests;
       skipped = last_sweep;
       sweep(512, 512, order, offsets_of(0, 0, 0, 0));
       after_skip = last_sweep;
+
+      // bins 0 and 1 missing after a gap of one beat
+      // Their marks meet the held write-backs of bins 510 and 511 of the sweep before, which must be fresh when
+      // this sweep reads them.
+      trigger = next_trigger;
+      plan_lanes(trigger + 510, 100);
+      plan_lanes(trigger + 511, 100);
+      sweep(512, 513, order, offsets_of(0, 0, 0, 0));
+      trigger = next_trigger;
+      plan_invalid(trigger);
+      plan_invalid(trigger + 1);
+      plan_lanes(trigger + 510, 4000);
+      plan_lanes(trigger + 511, 4000);
+      sweep(512, 512, order, offsets_of(0, 0, 0, 0));
+      marked = last_sweep;
       drain();
 
       expect_missing_one(holes, 2, 0, 0, 1, "bin 0 of carrier 2");
@@ -871,6 +887,11 @@ package irf_tests;
         expect_missing_one(skipped, c, 0, 15, 8, "bins missing for 128 sweeps");
         expect_fresh_one(after_skip, c, 0, 15, 8, "bins missing for 128 sweeps");
         expect_fresh_one(after_skip, c, 2, 9, 0, "bins missing for 128 sweeps");
+        expect_missing_one(marked, c, 0, 1, 2, "marks after a gap of one beat");
+        expect_fresh_one(marked, c, 2, 511, 510, "marks after a gap of one beat");
+        if (replaced_bins_of(marked, c)[511:510] != 2'b11)
+          fail($sformatf("scenario marks after a gap of one beat: carrier %0d bins 510 and 511 replaced %b", c,
+                         replaced_bins_of(marked, c)[511:510]));
       end
       expect_tallies();
     endtask

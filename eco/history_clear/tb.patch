@@ -136,7 +136,7 @@
      task configure_min_filter();
        send_packet(packet(TYPE_RANK, 1));
        send_packet(packet(TYPE_THRESHOLD, 0));
-@@ -1059,7 +1132,7 @@
+@@ -1080,7 +1153,7 @@
        plan_packet(next_beat + 22, packet(3'd7, 13'h1FFF));
        plan_packet(next_beat + 23, packet(TYPE_RANK, 13));
        plan_packet(next_beat + 24, packet(TYPE_RANK, 14));
@@ -145,7 +145,7 @@
        random_sweep(512, 512 + 300);
        sweeps[11] = last_sweep;
  
-@@ -1096,7 +1169,8 @@
+@@ -1117,7 +1190,8 @@
        expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
        expect_replaced(sweeps[9], 1, "writes before the header");
        expect_replaced(sweeps[10], 1, "packets inside a header discarded");
@@ -155,7 +155,7 @@
        expect_replaced(sweeps[13], 1, "after malformed headers");
        expect_replaced(sweeps[14], 1, "threshold 0 rank 6");
        expect_tallies();
-@@ -1226,6 +1300,16 @@
+@@ -1247,6 +1321,16 @@
        wait_ready();
  
        // a rejection decided just before the reset, and one just before that shows
@@ -172,7 +172,7 @@
        send_packet(packet(3'd7, 0));
        start_reset(3);
        wait_ready();
-@@ -1233,7 +1317,6 @@
+@@ -1254,7 +1338,6 @@
        idle(1);
        start_reset(3);
        wait_ready();
@@ -180,7 +180,7 @@
  
        // alone while idle, longer than the minimum, and again during initialization
        idle(100);
-@@ -1750,6 +1833,555 @@
+@@ -1771,6 +1854,555 @@
                 write_beat, write_beat - since, since, model.standby_clears - clears);
      endtask
  
@@ -736,7 +736,7 @@
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1766,6 +2398,12 @@
+@@ -1787,6 +2419,12 @@
          "exclude": test_exclude();
          "exclude_timing": test_exclude_timing();
          "exclude_standby": test_exclude_standby();

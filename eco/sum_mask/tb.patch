@@ -111,7 +111,7 @@
      task configure_min_filter();
        send_packet(packet(TYPE_RANK, 1));
        send_packet(packet(TYPE_THRESHOLD, 0));
-@@ -971,7 +1022,9 @@
+@@ -992,7 +1043,9 @@
        plan_packet(next_beat + 300, packet(TYPE_CONTROL, 0));
        random_sweep(512, 512);
        sweeps[6] = last_sweep;
@@ -122,7 +122,7 @@
        random_sweep(512, 512);
        sweeps[7] = last_sweep;
  
-@@ -1039,6 +1092,7 @@
+@@ -1060,6 +1113,7 @@
        expect_replaced(sweeps[6], 0, "filter disabled");
        expect_fresh(sweeps[7], 0, 511, 512, "history kept while disabled");
        expect_replaced(sweeps[7], 1, "filter enabled again");
@@ -130,7 +130,7 @@
        expect_replaced(sweeps[8], 0, "writes on and after the trigger beat");
        expect_replaced(sweeps[9], 1, "writes before the header");
        expect_replaced(sweeps[10], 1, "packets inside a header discarded");
-@@ -1437,6 +1491,265 @@
+@@ -1458,6 +1512,265 @@
                 model.standby_clears);
      endtask
  
@@ -396,7 +396,7 @@
      task run();
        case (test_name)
          "workload": test_workload();
-@@ -1450,6 +1763,9 @@
+@@ -1471,6 +1784,9 @@
          "resets": test_resets();
          "alias": test_alias();
          "collision": test_collision();
