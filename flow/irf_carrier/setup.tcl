@@ -36,6 +36,12 @@ set sram_strap_offset 6.0
 
 # placement
 set place_density 0.60
+
+# A feedthrough register may be placed at the far edge from its input pin,
+# and the wire across the block then loads the input buffer with up to
+# 0.32 pF at sign-off, over the 0.3 pF of the smallest buffer, while global
+# routes put it at half that (run 31). Inputs take the next size.
+set place_input_buffer sg13g2_buf_2
 set layout_dont_use {
   sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn_* sg13g2_einvn_*

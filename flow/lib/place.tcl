@@ -7,7 +7,12 @@ if {[info exists spare_rows]} {
 source [flow_script scan_stitch.tcl]
 
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+if {[info exists place_input_buffer]} {
+  buffer_ports -inputs -buffer_cell $place_input_buffer
+  buffer_ports -outputs
+} else {
+  buffer_ports -inputs -outputs
+}
 repair_design
 
 # A block whose wires cross the die repairs setup here too, keeping the
