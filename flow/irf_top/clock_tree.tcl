@@ -21,3 +21,8 @@ source [file join $flow_dir $block_name clock_schedule.tcl]
 join_regions
 global_connect
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match trunk_diode_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -154,6 +154,10 @@ proc region_layout {extent} {
 }
 
 # group sites
+# A tile takes a group only with at least spare_min_cells cells within reach.
+if {![info exists spare_min_cells]} {
+  set spare_min_cells 1
+}
 set sites {}
 foreach region $regions {
   set extent [row_extent $region]
@@ -187,12 +191,16 @@ foreach region $regions {
           continue
         }
         if {hypot($cx - $tx, $cy - $ty) <= $reach} {
-          set holds 1
-          break
+          incr holds
+          if {$holds >= $spare_min_cells} {
+            break
+          }
         }
       }
-      if {$holds} {
+      if {$holds >= $spare_min_cells} {
         lappend sites [list $tx $ty $extent]
+      } elseif {$holds} {
+        puts [format "spares: only %d cells within reach of (%.1f, %.1f)" $holds [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
       } else {
         puts [format "spares: no logic within reach of (%.1f, %.1f)" [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}]]
       }
