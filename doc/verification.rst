@@ -163,43 +163,64 @@ on every ``make signoff``. The output-arc case is not among them.
 Surviving mutants
 -----------------
 
-The sign-off mutant check passes at both levels (``irf_carrier`` 26 of 30
-and 17 of 20, ``irf_top`` 27 of 30 and 19 of 20, run 6). No run of the
-testbench, the two directed runs included, catches any of the eleven
-survivors, since none changes a port of ``irf_top`` for a legal input. A
-check of the partitions' own ports caught three of them, but the sign-off
-refuses a bench that reaches inside the design, so it is not kept.
+No run of the testbench, the directed runs included, catches any of the
+survivors listed below, since none changes a port of ``irf_top`` for a
+legal input. A check of the partitions' own ports caught three of them in
+release 1.1, but the sign-off refuses a bench that reaches inside the
+design, so it is not kept. Numbers are those of the draws of run 31.
 
-In release 1.6 the testbench may change, and the seven survivors of
-``irf_carrier`` were examined again for a legal input that shows them at the
-ports of ``irf_top``. None has one, so no check was added to the bench, and
-each of the seven now has a proof. The sign-off's mutant step on
-``irf_carrier`` gives the same figures and the same survivors (5, 6, 10, 18,
-92, 104 and 108), and so does the sign-off's mutant step on
-``irf_carrier_2k``, where the same mutants are drawn as 5, 6, 10, 18, 92, 103
-and 107.
+The freshness fix of release 1.7 changed the partition's draw (run 31).
+Each partition now keeps six survivors of the thirty, two more than the
+bar allows, and none of them changes a port of ``irf_top`` for an input
+that the specification allows, so no run of the testbench can catch them.
+The partitions therefore miss the bar, which the pending row
+``irf_carrier*:mutants`` lists. Five of the six have a proof below. The
+sixth, 17, and the control draw's 96 are mutants of the sweep counter, and
+so is 109 of the top's control draw. Since the fix, a bin below the limit
+was either written or marked by the previous sweep, so its tag is either
+that sweep's number or a number one or two sweeps older. A counter that
+wraps after fewer than 256 sweeps, or skips values, still gives three
+consecutive sweeps three different numbers, so the same bins are fresh.
+This is argued, not proved: the tags written into the SRAMs differ, which
+the project's memory model cannot relate.
 
 .. list-table::
    :header-rows: 1
 
-   * - Partition
+   * - Level
      - All modules
      - Control logic
      - Survivors
-   * - ``irf_carrier``
-     - 26 of 30 (1 proved equivalent by the sign-off)
-     - 17 of 20
-     - 5, 6, 10, 18, 92, 104, 108
-   * - ``irf_carrier_2k``
-     - 26 of 30 (1 proved equivalent by the sign-off)
-     - 17 of 20
-     - 5, 6, 10, 18, 92, 103, 107
+   * - ``irf_carrier``, ``irf_carrier_108``, ``irf_carrier_2k``
+     - 24 of 30 (1 proved equivalent by the sign-off), bar 26
+     - 16 of 20
+     - 5, 6, 10, 16, 17, 29, 94, 96, 99, 107
+   * - ``irf_top``
+     - 27 of 30
+     - 18 of 20
+     - 14, 18, 23, 103, 109
+   * - ``irf_top_sum_mask``, ``irf_top_108``
+     - 26 of 30
+     - 18 of 20
+     - 14, 18, 23, 28, 103, 109
+   * - ``irf_top_108_clear``
+     - 26 of 30
+     - 18 of 20
+     - 15, 18, 23, 28, 103, 109
+   * - ``irf_top_2k``
+     - 25 of 30, bar 26
+     - 18 of 20
+     - 14, 15, 18, 23, 28, 103, 109
+
+The three partitions draw the same mutants under the same numbers. In
+release 1.6 they kept four survivors of the thirty (5, 6, 10 and 18, now
+drawn as 16), and neither 17 nor 29 survived.
 
 ``make formal`` (``formal/run.sh``, about 6 minutes with two proofs at a time, also in CI)
-proves all eleven with a miter of the original and the mutated RTL. Each
+proves the survivors in the table below with a miter of the original and the mutated RTL. Each
 proof shares the SRAMs between both copies as free-reading models and
 asserts that both copies make the same memory writes and reads, so the
-model is sound. The partition proofs of 18, 6 and 14, whose memories are
+model is sound. The partition proofs of 16, 6 and 14, whose memories are
 initialized in another order or written at another time, keep instead the
 word at one free address of every memory, and check that a read there finds
 the same word in both copies. Up to release 1.5 every read of the model returned 0, because
@@ -218,22 +239,23 @@ fail, and does. ``formal/README.rst`` describes the miter.
    * - Mutant
      - Outcome
      - Why no port sees it
-   * - sweep threshold loaded on the wrong condition (92)
+   * - sweep threshold loaded on the wrong condition (94)
      - proved, ``sweep_threshold_load``
      - The top changes the configuration chain only when bin 0 leaves the
        crossbar, so the registered copy holds the same value.
-   * - sweep enable loaded on the wrong condition (104)
+   * - sweep enable loaded on the wrong condition (107)
      - proved, ``sweep_enable_load``
      - As above, with sweeps at least 6 cycles apart.
    * - ``index_read`` never reset (10)
      - proved, ``index_read_unreset``
      - Every bin 0 carries ``first`` and sets the index, and no bank access
        happens before it.
-   * - a partition counts a bin 0 during initialization (103)
+   * - a partition counts a bin 0 during initialization (29, and 103 of
+       the tops' control draws)
      - proved, ``first_read_during_init``
      - Headers are decoded only after ``out_ready``, which comes after every
        partition's initialization has ended.
-   * - bank 0 enabled in every cycle (108)
+   * - bank 0 enabled in every cycle (99)
      - proved, ``bank0_enable_high``
      - The extra accesses are reads whose data no stage takes, so only power
        changes.
@@ -241,7 +263,7 @@ fail, and does. ``formal/README.rst`` describes the miter.
      - proved, ``forward_first2_high_partition`` and ``forward_first2_high``
      - It drives only ``res_out_first[3]``, which the top leaves open in
        every partition.
-   * - bit 6 of the initialization address inverted (18)
+   * - bit 6 of the initialization address inverted (16)
      - proved, ``init_address_bit6``
      - The counter visits the same 2,048 addresses in another order and
        ends in the same cycle, and no bin is read before it ends.
@@ -909,9 +931,10 @@ data 1ffc7ff7ff7ff7ff, seen ... data 1fdc7ff7df7ff7ff`` (carrier 2 replaced
 by 2,015 in place of 2,047), and the other eleven release runs pass. The
 release runs without the change pass that copy.
 
-Five mutants of the draw survive (14, 15, 18, 23 and 27) and one of the
-control draw (103). No legal input at the ports shows any of these six, so
-they are listed as misses. Each has a mutant proof that passes with ``FORMAL_DESIGN=irf_top_2k``
+Five mutants of the draw survive (14, 15, 18, 23 and 28) and two of the
+control draw (103 and 109, a counter mutant argued under Surviving
+mutants). No legal input at the ports shows any of these seven, so they
+are listed as misses. The first six each have a mutant proof that passes with ``FORMAL_DESIGN=irf_top_2k``
 (Surviving mutants), named in the table. Every argument assumes functional
 use (``test_mode`` and ``scan_en`` low) and resets of at least 3 cycles.
 
@@ -951,7 +974,7 @@ use (``test_mode`` and ``scan_en`` low) and resets of at least 3 cycles.
        in every cycle after a load. The read ports take the offset exactly
        two edges after the load, when the output again equals the loaded
        value, since slot 2's word is the fifth of six on consecutive beats.
-   * - bit 1 of ``header_exclude`` inverted (27)
+   * - bit 1 of ``header_exclude`` inverted (28)
      - ``header_exclude_toggle_2k``
      - As for 23. The sweep copy takes the header copy exactly two edges
        after the header is accepted (``read_first``), and no sweep starts
@@ -982,7 +1005,10 @@ cycles and ``test_mode`` and ``scan_en`` low, and compare the ports once
 that reset has acted. The sign-off's verdicts below are quoted from its
 ``mutants.csv`` and the ends of its proof logs in run 28; run 30, the
 release run of release 1.6.1, gave the same draw, the same verdicts and
-the same ends of those logs.
+the same ends of those logs. Run 31, after the freshness fix, gave the same
+verdicts and ends, with the ``header_exclude`` mutant drawn as 28 in place
+of 27 and a second survivor in the control draw (109), and
+``zero_start.py`` gave every result of run 29 again on the new RTL.
 
 ``formal/zero_start.py`` takes each of the derivative's proofs as it stands
 and poses it on the sign-off's terms: every register, latch and kept memory
@@ -995,7 +1021,7 @@ bounded search from the same start without the invariants and the register
 equalities, so that a failure there is a difference at the ports or at a
 memory's port registers (24 steps, 16 for mutant 15). The control is
 ``forward_first0_high``, a mutant that changes a port, which both must fail.
-Results of run 29:
+Results of run 29, given again by run 31:
 
 .. list-table::
    :header-rows: 1
@@ -1028,7 +1054,7 @@ Results of run 29:
      - ``survived``; as 18
      - PASS / PASS
      - holds
-   * - 27, bit 1 of ``header_exclude`` inverted
+   * - 28, bit 1 of ``header_exclude`` inverted
      - ``survived``; as 18
      - PASS / PASS
      - holds
@@ -1049,7 +1075,7 @@ cycles, so no packet reaches the decoder within the bounded searches, and a
 ``packet_valid_unreset``'s check reached a reset in test mode released with
 ``scan_en`` high at step 2, so the free inputs are not cut short.
 
-So three survivors of the draw, 18, 23 and 27, change no output from a
+So three survivors of the draw, 18, 23 and 28, change no output from a
 start of zeros under any inputs, which is the sign-off's own condition, and
 its proofs of them stopped undecided at their bound of 8 frames. The
 sign-off should have replaced them, and without them its bar reads 25 of
@@ -1058,7 +1084,7 @@ starts with ``tool:``. The other two, 14 and 15, hold only under the
 specification's reset and functional use (``formal/run.sh``), so the
 sign-off counts them as survivors by its own terms, and they are plain
 misses that no input allowed by the specification shows at the ports. The
-control draw's bar (19 of 20, 95%, bar 70%) is met with 103 in it.
+control draw's bar (18 of 20, 90%, bar 70%) is met with 103 and 109 in it.
 
 Two of the derivative's proof variants assumed the product's 2,056 cycles
 from the release to ready where the derivative takes 1,032:

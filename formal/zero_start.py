@@ -50,7 +50,7 @@ PROOFS = [
     ("bank0_high_clock_inverted_2k", "15", "irf_carrier", "read_gate_enable", "bank0_high_clock_inverted_2k", "FAIL", "PASS"),
     ("packet_valid_unreset", "18", "irf_top", None, "packet_valid_unreset", "PASS", "PASS"),
     ("slot_offset_toggle", "23", "irf_top", None, "slot_offset_toggle", "PASS", "PASS"),
-    ("header_exclude_toggle_2k", "27", "irf_top", None, "header_exclude_toggle_2k", "PASS", "PASS"),
+    ("header_exclude_toggle_2k", "28", "irf_top", None, "header_exclude_toggle_2k", "PASS", "PASS"),
     ("first_read_during_init_2k", "103", "irf_carrier", "read_gate_enable", "first_read_during_init", "FAIL", "PASS"),
     ("forward_first0_high", "-", "irf_carrier", "read_gate_enable", "forward_first0_high", "FAIL", "FAIL"),
 ]
