@@ -907,20 +907,20 @@ Size
      - Requirement estimate
      - Planned size
      - Sign-off bound (``cells``)
-     - Synthesis (runs 1 and 4)
+     - Synthesis (run 31)
      - Main contents
    * - ``irf_carrier``
      - 13,000 cells
      - 4,500 cells
      - 9,000 cells
-     - 4,414 cells (1,356 registers, 4 SRAMs)
+     - 4,474 cells (1,357 registers, 4 SRAMs)
      - read-data, write-back and holding registers, rank network, port and
        feedthrough registers
    * - ``irf_top``
      - 12,000 cells
      - 12,000 cells
      - 24,000 cells
-     - 15,289 cells (7,213 registers, 140 clock gates)
+     - 15,230 cells (7,213 registers, 140 clock gates)
      - alignment buffer and its read multiplexers (about 5,000 cells),
        decoder, combiner
 
