@@ -198,77 +198,15 @@ foreach net [$block getNets] {
 # trunk diodes
 # Before TopMetal2 is made, a trunk's TopMetal1 riser hangs on its sinks'
 # gates alone. A diode beside each sink keeps the antenna repair, which
-# would move the trunk to lower layers with jumpers, off the trunk. Each
-# diode abuts its legalized sink and stands FIRM while the cells around it
-# are legalized once more. A diode legalized 10 um away in another row was
-# joined to the trunk apart from its sink's riser, which then broke the
-# antenna rule on TopMetal1 (run 31).
-detailed_placement
+# would move the trunk to lower layers with jumpers, off the trunk.
+# clock_tree.tcl moves each diode next to its sink once the sinks are legal.
 set diode_master [[ord::get_db] findMaster $route_diode]
-set diode_width [$diode_master getWidth]
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc site_beside {sink width held} {
-  set box [$sink getBBox]
-  set y0 [$box yMin]
-  set y1 [$box yMax]
-  foreach x0 [list [$box xMax] [expr {[$box xMin] - $width}]] {
-    set x1 [expr {$x0 + $width}]
-    set in_row 0
-    foreach row [[ord::get_db_block] getRows] {
-      set r [$row getBBox]
-      if {[$r yMin] == $y0 && [$r xMin] <= $x0 && [$r xMax] >= $x1} {
-        set in_row 1
-        break
-      }
-    }
-    if {!$in_row} {
-      continue
-    }
-    set clear 1
-    foreach other $held {
-      lassign $other ox0 oy0 ox1 oy1
-      if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      return [list $x0 $y0]
-    }
-  }
-  return {}
-}
-
 set trunk_diodes 0
 foreach net $trunk_nets {
   foreach iterm [loads_of $net] {
-    set sink [$iterm getInst]
     set diode [odb::dbInst_create $block $diode_master trunk_diode_$trunk_diodes]
-    set site [site_beside $sink $diode_width $held]
-    if {[llength $site]} {
-      $diode setOrient [$sink getOrient]
-      $diode setLocation {*}$site
-      $diode setPlacementStatus FIRM
-      set box [$diode getBBox]
-      lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      puts "schedule: no free site beside [$sink getName] for its diode"
-      $diode setLocation {*}[$sink getLocation]
-      $diode setPlacementStatus PLACED
-    }
+    $diode setLocation {*}[[$iterm getInst] getLocation]
+    $diode setPlacementStatus PLACED
     [$diode findITerm $route_diode_pin] connect $net
     incr trunk_diodes
   }
