@@ -71,11 +71,11 @@ irf_top,core_area_um2,1.12416e+07
 irf_top,die_area_um2,1.12972e+07
 irf_top,excepted_endpoints,970
 irf_top,exceptions,5
-irf_top,hold_slack_ns,0.125414
+irf_top,hold_slack_ns,0.122111
 irf_top,max_delays_ns,10
 irf_top,period_ns,11.574
 irf_top,power_mw,201
-irf_top,setup_slack_ns,4.08359
+irf_top,setup_slack_ns,3.47858
 irf_top,synth_cells,15226
 irf_top,timed_endpoints,38232
 irf_top,wire_length_um,1.88558e+06
@@ -91,11 +91,11 @@ irf_top_108,core_area_um2,1.12416e+07
 irf_top_108,die_area_um2,1.12972e+07
 irf_top_108,excepted_endpoints,1158
 irf_top_108,exceptions,5
-irf_top_108,hold_slack_ns,0.129342
+irf_top_108,hold_slack_ns,0.128364
 irf_top_108,max_delays_ns,9
 irf_top_108,period_ns,9.259
 irf_top_108,power_mw,252.57
-irf_top_108,setup_slack_ns,2.03002
+irf_top_108,setup_slack_ns,1.61937
 irf_top_108,synth_cells,15390
 irf_top_108,timed_endpoints,38734
 irf_top_108,wire_length_um,2.14016e+06
@@ -111,11 +111,11 @@ irf_top_108_clear,core_area_um2,1.12416e+07
 irf_top_108_clear,die_area_um2,1.12972e+07
 irf_top_108_clear,excepted_endpoints,1158
 irf_top_108_clear,exceptions,5
-irf_top_108_clear,hold_slack_ns,0.129342
+irf_top_108_clear,hold_slack_ns,0.128364
 irf_top_108_clear,max_delays_ns,9
 irf_top_108_clear,period_ns,9.259
 irf_top_108_clear,power_mw,252.572
-irf_top_108_clear,setup_slack_ns,2.03385
+irf_top_108_clear,setup_slack_ns,1.61885
 irf_top_108_clear,synth_cells,15395
 irf_top_108_clear,timed_endpoints,38742
 irf_top_108_clear,wire_length_um,2.14519e+06
@@ -131,11 +131,11 @@ irf_top_2k,core_area_um2,7.66235e+06
 irf_top_2k,die_area_um2,7.7234e+06
 irf_top_2k,excepted_endpoints,1168
 irf_top_2k,exceptions,5
-irf_top_2k,hold_slack_ns,0.136622
+irf_top_2k,hold_slack_ns,0.134492
 irf_top_2k,max_delays_ns,10
 irf_top_2k,period_ns,11.574
 irf_top_2k,power_mw,161.204
-irf_top_2k,setup_slack_ns,3.33937
+irf_top_2k,setup_slack_ns,2.73856
 irf_top_2k,synth_cells,15419
 irf_top_2k,timed_endpoints,38767
 irf_top_2k,wire_length_um,2.11489e+06
