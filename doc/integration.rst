@@ -543,8 +543,9 @@ signals, so that every TopMetal2 wire of the block keeps 5 um from them.
 Insertion delay from the pin: the mean arrival at the 481 registers that
 capture ``in_*`` or launch ``out_*``, each midway between its early and
 late arrival as the port budgets take it, on the extracted layouts of run
-23, one corner at a time. The ECO tops differ from their bases by at most
-1 ps.
+32 (release 1.7), one corner at a time. The ECO tops differ from their
+bases by at most 4 ps. Release 1.5's layouts (run 23) are given beside
+them.
 
 .. list-table::
    :header-rows: 1
@@ -552,32 +553,34 @@ late arrival as the port budgets take it, on the extracted layouts of run
    * - Corner
      - 86.4 MHz (ns)
      - 108 MHz (ns)
-     - Release 1.4, 108 MHz (ns)
-     - Release 1.2, 86.4 MHz (ns)
+     - Release 1.5, 86.4 MHz (ns)
+     - Release 1.5, 108 MHz (ns)
    * - slow
+     - 1.758
+     - 1.793
      - 1.832
      - 1.809
-     - 1.955
-     - 1.959
    * - typical
+     - 1.124
+     - 1.149
      - 1.174
      - 1.162
-     - 1.297
-     - 1.310
    * - fast
+     - 0.749
+     - 0.767
      - 0.785
      - 0.788
-     - 0.910
-     - 0.937
 
-The sign-off's own clock latency figure, at the slow corner, is 1.907 ns
-for the 86.4 MHz top and 1.897 ns for the 108 MHz top (release 1.2: 2.073,
-release 1.4: 2.089). It is not the midway mean of the table, which the
-earlier releases' notes did not tell apart. The chip's clock to the front
-end and the scan converter must be balanced to the table's figures, about
-0.13 to 0.15 ns earlier than for releases 1.2 and 1.4 at every corner.
-Read as the largest entry of each table, the 86.4 MHz top's
-Liberty views move against release 1.4's as follows.
+The sign-off's own clock latency figure, at the slow corner, is 1.809 ns
+for the 86.4 MHz top and 1.864 ns for the 108 MHz top (release 1.5: 1.907
+and 1.897). It is not the midway mean of the table. The chip's clock to
+the front end and the scan converter must be balanced to the table's
+figures, which for the 86.4 MHz top are 36 to 74 ps earlier than release
+1.5's. Read as the largest rising entry of each table, the 86.4 MHz top's
+Liberty views move against release 1.5's as follows. The setup of
+``in_*`` grows by 0.40 ns at the slow corner and the clock to ``out_*``
+by 0.32 ns, which the port budgets still hold (sign-off ``sdc`` and
+``slack``, run 32).
 
 .. list-table::
    :header-rows: 1
@@ -586,14 +589,14 @@ Liberty views move against release 1.4's as follows.
      - Slow (ns)
      - Fast (ns)
    * - ``in_*`` hold
-     - 1.752 to 1.620
-     - 0.924 to 0.760
+     - 1.620 to 1.537
+     - 0.760 to 0.733
    * - ``in_*`` setup
-     - 0.402 to 0.782
-     - 0.102 to 0.332
+     - 0.782 to 1.184
+     - 0.332 to 0.482
    * - clock to ``out_*``
-     - 4.608 to 4.325
-     - 2.068 to 1.887
+     - 4.325 to 4.647
+     - 1.887 to 2.008
 
 The top's LEF is the same as release 1.4's but for the antenna figures of
 its pins (400 lines in the 86.4 MHz top, 451 in the grade), which follow
@@ -646,7 +649,8 @@ and ``CFG_CLEAR`` accepted.
      - 12 each
 
 Insertion delay from the pin, by the measure of Clock trunk (release 1.5)
-above, on the extracted layout of run 26:
+above, on the extracted layouts of run 32 (release 1.7), with release
+1.6's layout of run 26 beside it:
 
 .. list-table::
    :header-rows: 1
@@ -655,18 +659,22 @@ above, on the extracted layout of run 26:
      - ``irf_top_2k`` (ns)
      - target (ns)
      - ``irf_top`` (ns)
+     - ``irf_top_2k``, release 1.6 (ns)
    * - slow
-     - 1.838
+     - 1.788
      - 1.80
-     - 1.832
+     - 1.758
+     - 1.838
    * - typical
-     - 1.147
+     - 1.143
      - 1.15
-     - 1.174
+     - 1.124
+     - 1.147
    * - fast
-     - 0.793
+     - 0.763
      - 0.77
-     - 0.785
+     - 0.749
+     - 0.793
 
 The bus plan as built is ``doc/bus_plan_2k.rst``. The crossings are the
 product's, each one cycle a hop, with the band's pins 27.51 um into the

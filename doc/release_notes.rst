@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 mends the freshness of bins that are missing for many sweeps,
+in every partition and configuration, and is laid out again at both
+levels of all eight configurations. It follows release 1.6.1 (commit
+b8e92bd). Run 31 records the fix and its layouts, and run 32 is the
+release run: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit 25e877d (``runs/032-release-1.7.rst``). No configuration
+is signed off in this release: the three partitions fail ``mutants`` alone
+(24 of 30 against 26), and the five tops fail ``levels``, which asks each
+partition to have passed. The derivative top also fails its mutant bar,
+as in release 1.6, and four tops fail ``record`` on setup slack rows of
+``runs/signoff.csv`` that were renewed after the run. Every other check
+passes at every level, DRC and LVS included.
+
+What changed
+~~~~~~~~~~~~
+
+* A missing bin's slot marks its history entry: zero history and the
+  previous sweep's number as the tag, so the next sweep finds it stale
+  however many sweeps the bin has been missing. Up to release 1.6.1 a bin
+  missing for exactly 256 sweeps in a row, or since reset, was ranked
+  against old history or initialization zeros through the 8-bit tag, and
+  own echoes were removed (``doc/specification.rst``, Memories and bank
+  schedule, Freshness). The tag stays 8 bits, and throughput, latency and
+  the bank schedule are unchanged. The partition has 4,474 cells, 60 more.
+* The testbench expects those bins stale (``alias``, ``standby``) and
+  holds both failing cases of the fix: 262 back-to-back sweeps with the
+  near range missing for the first 256, and a long sweep after 255 short
+  ones. Both fail on release 1.6.1's RTL. The model keeps the full sweep
+  number of each bin's last write.
+* Partition inputs take ``sg13g2_buf_2`` behind each pin, since a
+  feedthrough wire across the partition loaded the smallest buffer past
+  its 0.3 pF at sign-off. Each trunk diode stands beside its sink, and
+  the derivative top's spare groups go only to tiles with two cells or
+  more within reach (79 groups, 1.93% of the cells, run 32).
+* The sum mask ECO finds its control-write decode through a pair of
+  inverters that timing repair may put on the way, and runs on the new
+  base as before. Both ECOs rebuild their tops on the new bases; no ECO
+  script or patch became unneeded.
+* The interface states that unassigned payload bits of ``HDR_ORDER``,
+  ``CFG_THRESHOLD`` and ``CFG_RANK`` are ignored, that ``out_missing`` is
+  zero while ``out_valid`` is low, and how the 86.4 MHz grade clears
+  history after a range change (``doc/interface.rst``, History clear).
+* The top's insertion delay at the port registers is 1.758 / 1.124 /
+  0.749 ns (slow, typical, fast) in the 86.4 MHz top, against 1.832 /
+  1.174 / 0.785 ns before, and its Liberty views change with the layout
+  (``doc/integration.rst``).
+
+Open after release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+* ``irf_carrier*:mutants``: six of each partition's thirty mutants
+  change no port of ``irf_top`` for an allowed input, two more than the
+  bar allows (``doc/verification.rst``, Surviving mutants). By reasoning,
+  a testbench of the partition's own ports would see three of them (5, 6
+  and 29); the project has none.
+* ``clock-metrics-skew``: the top's slow skew is 0.119 ns at the product's
+  ECO top and 0.108 ns at the grade's tops against 0.1 ns, between the
+  alignment array's rows and the read ports.
+* ``irf_top_2k:mutants``, ``floorplan-utilization-108``, ``spare-reach``
+  and ``grt-overflow`` stay open with new figures.
+
 Release 1.6.1
 -------------
 

@@ -393,3 +393,25 @@ had them. Area is the placed standard-cell area.
      - 0
      - 148,046, 636,439, 638,986, 154,806, 653,797, 653,797, 151,722, 653,565 (routed)
      - ``030-release-1.6.1.rst``
+   * - 31
+     - 81ed692
+     - all eight configurations
+     - the freshness fix at both levels, every layout rebuilt from synthesis; sign-off in the working tree: every check passes but ``mutants`` at the three partitions (24 of 30, bar 26) and ``levels`` at the tops; own clock skew 0.112 ns at the ECO top (``clock-metrics-skew``)
+     - +1.793, +4.084, +3.233, +0.442, +2.030, +2.034, +3.574, +3.339 (func)
+     - 0
+     - +0.101, +0.125, +0.126, +0.090, +0.129, +0.129, +0.072, +0.137
+     - 1, 6 and 2 tracks at the partitions; 1, 2 and 1 at the base tops
+     - 0
+     - 149,227, 632,972, 635,461, 154,592, 659,567, 659,567, 153,545, 652,718 (routed)
+     - ``031-freshness-fix.rst``
+   * - 32
+     - 25e877d
+     - all eight configurations
+     - release 1.7, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone: layouts equal to the working tree's at 81ef6c0 (24 of 24 files); no configuration signed off, the partitions failing ``mutants`` alone (24 of 30), the tops ``levels``, four tops also ``record`` (renewed after), the derivative top also ``mutants``
+     - +1.793, +3.479, +3.422, +0.442, +1.619, +1.619, +3.574, +2.739 (func)
+     - 0
+     - +0.101, +0.122, +0.122, +0.090, +0.128, +0.128, +0.072, +0.134
+     - as run 31
+     - 0
+     - 149,227, 634,086, 636,593, 154,592, 654,792, 654,792, 153,545, 651,936 (routed)
+     - ``032-release-1.7.rst``
